@@ -210,11 +210,13 @@ A read of a bank at an edge where that bank writes a different word is not possi
 Sweeps
 ------
 
-The store is cut into 32 granules of 32 elements (8 words in each bank). Each granule has a beat counter. A granted accumulate beat adds 1 (FP64) or 2 (peer) to the counter of its granule. When a granted beat brings its counter to 1,022 or more, the counter returns to 0 and a sweep of that granule follows at once. The sweep takes the next 16 grant slots: words 0 to 7 of the granule, bank 0 then bank 1 at each word. Each slot reads its word, folds every lane pair, and writes the result back with the flags unchanged. The fold replaces lane k with bits 51:0 of lane k, zero-extended, plus bits 63:52 of lane k-1, sign-extended. Lane 0 gets no carry, and lane 3 keeps its own upper bits. The value of the element does not change.
+The store is cut into 32 granules of 32 elements (8 words in each bank). Each granule has a beat counter. A granted accumulate beat adds 1 (FP64) or 2 (peer) to the counter of its granule. When a granted beat brings its counter to 1,022 or more, the counter returns to 0 and a sweep of that granule follows at once. The sweep takes the next 16 grant slots: words 0 to 7 of the granule, at each word first the bank that the triggering beat did not use, then the other bank. Each slot reads its word, folds every lane pair, and writes the result back with the flags unchanged. The fold replaces lane k with bits 51:0 of lane k, zero-extended, plus bits 63:52 of lane k-1, sign-extended. Lane 0 gets no carry, and lane 3 keeps its own upper bits. The value of the element does not change.
 
 No element can take more than 1,023 contributions between two folds, so no lower lane can overflow.
 
-On a continuous stream, the sweep shows as exactly 16 consecutive edges with ``s_axis_tready`` low. If the triggering beat is accepted at edge t, no beat is accepted at edges t+3 to t+18, and beats are accepted again from edge t+19. No other edge of a stream of consecutive pairs or of one element's peer halves has ``s_axis_tready`` low.
+On a continuous stream of consecutive pairs, the sweep shows as exactly 16 consecutive edges with ``s_axis_tready`` low. If the triggering beat is accepted at edge t, no beat is accepted at edges t+3 to t+18, and beats are accepted again from edge t+19. Counted from the grant of the triggering beat at edge g, which is t+1 in that case, the edges are g+2 to g+17. This form also holds when the first beat granted after a sweep triggers the next sweep. The sweep's slots keep the stream's alternation of banks, so none of them is held by a write. No other edge of such a stream has ``s_axis_tready`` low.
+
+A stream of one element's peer halves has ``s_axis_tready`` low only around sweeps. There the element's writes still in flight hold some sweep slots, and the sweep's writes hold the next beats, so a sweep gives 18 to 20 edges with ``s_axis_tready`` low, not all consecutive, as the stall rule above decides.
 
 Drains and clears
 -----------------

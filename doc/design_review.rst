@@ -1,0 +1,106 @@
+Rosefish-CRE design review
+==========================
+
+The plan was reviewed before design work by engineers who had no part in it and had only the requirements and the plan. They worked concrete cases through it by hand: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's hazards. The plan was fixed for every finding below, and :doc:`spec` is the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With a toggle handshake, a ring reset alone returns the request to 0. The core sees an edge, copies the default table and disables every window in mid-traffic. After a core reset alone, the table is reloaded only after an odd number of commits.
+     - serious
+     - Four-phase transfer. The core copies only at a rising synchronized request, a ring reset copies nothing, and after a core reset the core asks for a reload.
+     - ``core_reset``, ``ring_reset``, each after an odd and an even number of commits
+   * - R2
+     - Engine A takes a NaN for element 5 and drains it to engine B as a partial sum. B's ingress has no flag field, so B drains a finite value, and the result depends on where the NaN entered.
+     - serious
+     - ``s_axis_tuser`` carries the sender's four flags on peer beats (22 bits), ORed into the element.
+     - ``peer``
+   * - R3
+     - 4,096 contributions of +2^207 followed by 4,096 of -2^207 overflow the top lane and would set range. Alternating signs do not, and both sums are 0.
+     - serious
+     - The lanes raise no flag, and the top lane wraps modulo 2^64. The top lane's input field is cut to 40 bits, which leaves 24 bits of headroom for 2^23 full-scale contributions.
+     - ``specials``, both orders and an input one bit above the window
+   * - R4
+     - A NaN accepted at edge 0 is written at edge 5. A drain accepted at edge 1 reads the pair at edge 3, takes the sum from the bypass with the old flags, and clears the NaN.
+     - minor
+     - Flags travel with the lanes through the bypass, and sweeps and drains use the bypass like updates.
+     - ``drain_hazard``, distances 1 to 3
+   * - R5
+     - With three lanes, six macros give H of about 149 um at 53%, and the 82 um bottom strip is lower than the 84 um macro.
+     - serious if ``LANES`` = 3
+     - The outline derivation requires 0.55 H to hold the macro height plus margin and halo. ``LANES`` stays 4 unless a three-lane floorplan is drawn and reviewed first.
+     - trial synthesis record in runs/
+   * - R6
+     - The cell estimate of 6,000 um^2 was below the registers alone, about 8,700 scan flops at 0.36 um^2.
+     - minor
+     - Estimate 7,500 um^2 (W about 254 um, H about 170 um), then set from the first synthesis.
+     - first synthesis record in runs/
+   * - R7
+     - If the bench excludes 16 edges per sweep and the real stall is 20, the throughput reads 0.996 and fails. If it excludes every edge with ``s_axis_tready`` low, any stall is hidden.
+     - minor
+     - The specification gives the trigger count and the stall edges. The bench predicts each sweep from the model and fails on any other low edge.
+     - ``workload``, ``sweep``
+   * - R8
+     - For two edges after ``rst_n`` falls the block can still accept beats that the reset then discards. For two ring edges after ``ring_rst_n`` rises frames are still dropped. An access in the first cycle after a reset had no defined outcome.
+     - minor
+     - Each reset acts two edges of its clock after its pin changes, in both directions, and the transfers in those edges are specified.
+     - ``core_reset``, ``ring_reset``, with an access in the first cycle after each reset
+   * - R9
+     - A loose ``set_max_delay`` on the configuration or status crossing would pass, because nothing bounds it.
+     - minor
+     - The limits bound every crossing and asynchronous input to 0.909 ns.
+     - signoff ``sdc``, ``constrained``
+   * - R10
+     - The limits' 100,000 cells is twice the planned size, so a netlist of 150,000 would pass the size check.
+     - minor
+     - None. The 50,000 is an estimate that synthesis settings alone move by half, and the limit is a ceiling against a runaway netlist. ``LANES`` is chosen to come nearest 50,000, and the README reports the count against it.
+     - first synthesis record in runs/
+   * - R11
+     - The 2% IR limit leaves nothing for the chip's M8 and M9 drop, which adds to the block's at the NIC top.
+     - minor
+     - None to the limit, which is the block's own. :doc:`integration` states that it is measured from the M8 feed points and that the chip's drop adds to it.
+     - signoff ``ir`` with the feed points of :doc:`integration`
+
+A second reading of the fixed plan found five more cases. Nothing was run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 30 19
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A beat accepted right after a drain or sweep of its word reads the old word from memory and writes it back, which undoes the drain or sweep.
+     - serious
+     - Forwarding covers every write, so the beat takes the cleared or folded word.
+     - ``drain_hazard``
+   * - S2
+     - Two engines that drain to each other deadlock, because a drain stalled on egress holds its own ingress.
+     - serious
+     - A drain is commanded only after the transmit scheduler has reserved space for all of its beats.
+     - :doc:`integration` and ``backpressure``. No test of the block alone can show the deadlock.
+   * - S3
+     - A commit that arrives during a transfer is lost, and the core keeps the earlier table with no sign of it.
+     - serious
+     - The commit is held as pending and starts a new transfer, and ``STATUS`` shows ``synced``.
+     - ``ring``
+   * - S4
+     - A read reply leaving a node with hop count 0 is taken by the next node as a request.
+     - serious
+     - Replies have their own command, which every node forwards unchanged.
+     - ``ring``, a read through two nodes
+   * - S5
+     - The hand-off LEF is the bounding box, so it claims the notch and the transmit scheduler cannot be placed there.
+     - serious
+     - L-shaped abstract with OVERLAP rectangles and no obstruction in the notch.
+     - views stage and its notch placement check, not built yet

@@ -1,0 +1,462 @@
+Rosefish-CRE specification
+==========================
+
+Rosefish-CRE is one of the eight reduction engines of the NIC, which are striped by element address. It adds FP64 vectors from many ranks into exact fixed-point sums held in SRAM, and drains them as correctly rounded FP64 results or as partial sums for the next engine. Because integer addition is associative, a result is bit-identical in any order of arrival. The block runs at 1.1 GHz on ASAP7 with about 50,000 standard-cell instances and eight 256x128 single-port SRAMs.
+
+What is seen at the ports and registers, cycle by cycle where it matters, is specified in :doc:`interface`. This note gives the design behind it, with the floorplan and clocking, and derives the main sizes and margins.
+
+Element format
+--------------
+
+We hold each element as four signed 64-bit lanes (``LANES`` = 4 in ``cre_pkg``). Lane k is anchored at ``base + 52k``, where ``base`` is the window's base exponent. The top 12 bits of each lane therefore overlap the next lane and collect its carries. This is the redundant lane format of High-Precision Anchored Accumulators for Reproducible Floating-Point Summation (Lutz, Burgess, Hinds, ARITH 24, 2017), section Redundant HPA. Lanes convert and add independently, and no carry crosses a lane on the accumulate path. Carries move up one lane only when a word is folded in a sweep or a drain, which is the conversion to canonic form in Fast & Correct Floating-Point Addition with HPA (Burgess, Arm Research Summit, 2018), section HPA in SVE: other operations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Lanes per element
+     - 4 of 64 bits
+   * - Anchor step
+     - 52 bits
+   * - Range above ``base``
+     - 220 bits (3 x 52 + 64)
+   * - Input window
+     - 196 bits (3 x 52 + 40)
+   * - Flags per element
+     - 4 (NaN, +Inf, -Inf, range)
+   * - Elements
+     - 1,024, in up to eight windows
+
+The conversion of an FP64 input into lane fields, the flags and the rounding of a drained result are given in :doc:`interface`.
+
+Lane headroom
+~~~~~~~~~~~~~
+
+The three lower lanes take a 52-bit field of each input and the top lane only 40 bits. An input must therefore lie below 2^196 above ``base``. The four lanes hold a signed range of -2^219 up to 2^219. A sum of N inputs, each below 2^196 in magnitude, stays inside that range while N x 2^196 <= 2^219, which allows 2^23 (about 8.4 million) full-scale contributions per element, counted over all the engines that fed it. The top 24 bits of the range are this headroom.
+
+The top lane wraps modulo 2^64 and sets no flag. An overflow event there would depend on the order of arrival, while the wrapped sum does not.
+
+The lower lanes are bounded by the sweep. After a fold, a lower lane holds its bits 51:0, zero-extended, plus bits 63:52 of the lane below, sign-extended::
+
+    -2^11 <= lane < 2^52 + 2^11
+
+An FP64 contribution adds a field below 2^52 in magnitude. A peer contribution adds a folded lane, which is below 2^52 + 2^11 and so below 2 x 2^52, and counts as two. The granule counter allows at most 1,023 such units between two folds::
+
+    |lane| < 2^52 + 2^11 + 1,023 x 2^52 = 2^62 + 2^11 < 2^63
+
+A lower lane cannot overflow. The margin is a factor of two, since a lane could take 2,046 units after a fold before it reached 2^63.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Unit
+     - Module
+     - Job
+   * - Ingress
+     - ``cre_ingress``
+     - two-entry AXI4-Stream register slice, TUSER decode, window lookup and bounds check, commands
+   * - Converters (2)
+     - ``cre_convert``
+     - FP64 to four lane fields (unpack, shift into each lane window, negate per lane), flags
+   * - Bank arbiter
+     - ``cre_arbiter``
+     - grants the banks' single ports, hazards and bypass selects, ``s_axis_tready``, granule counters and sweeps, drain sequencing with egress credits
+   * - Slices (4)
+     - ``cre_slice``
+     - macro m of each bank, read registers, two lane adders with bypass, resolver lanes, write-back
+   * - Lane adders (8)
+     - ``cre_lane_adder``
+     - 64-bit add in one cycle, operand from the read data or the bypass
+   * - Carry resolver
+     - ``cre_resolve``
+     - folds bits 63:52 of lane k-1 into lane k on sweeps and drains, value preserving
+   * - Flags store
+     - ``cre_flags``
+     - four flag bits per element in flip-flops, written on the bank schedule
+   * - Normalizers (2)
+     - ``cre_normalize``
+     - exact sum of the folded lanes, sign and magnitude, 220-bit leading-zero count, shift, round to nearest even, subnormals and specials, in four stages
+   * - Egress
+     - ``cre_egress``
+     - 16-entry result FIFO sized by credits, AXI4-Stream master
+   * - Ring node
+     - ``cre_ring_node``
+     - ring stage on ``ring_clk``, configuration and status registers, transfer to the core
+   * - Wrappers
+     - ``cre_sram_256x128``, ``cre_clock_gate``, ``cre_sync``, ``cre_reset_sync``
+     - the kit's ``fakeram_256x128``, ``ICGx*`` with SE on ``scan_en``, two-flop synchronizers
+
+Store
+-----
+
+The store has two banks of 256 words. A word holds an element pair (2p, 2p+1), all four lanes of both, in four macros of 128 bits. Macro m of a bank holds lane m of element 2p in bits 63:0 and lane m of element 2p+1 in bits 127:64. Pair p lives in bank p mod 2, word p / 2, and a sequential fragment alternates banks.
+
+A slice is macro m of bank 0, macro m of bank 1, and the two lane adders for those 128 bits. With four lanes there are four slices and eight macros.
+
+The kit's 256x256 macro is withdrawn from the release we build on. The release set-up copies the ASAP7 platform under ``build/`` without any of its views, and each bank is built from four 256x128 macros of the same depth instead of two 256x256 macros. The word and the latency in cycles are unchanged. No withdrawn macro may appear in any netlist or database, and one of our checks holds the output of each stage to that.
+
+Accumulate pipeline
+-------------------
+
+Edges are rising edges of ``clk``, counted from the edge at which a beat is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Edge
+     - Ingress, arbiter and converters
+     - Slice
+   * - 0
+     - beat captured in the ingress slice
+     -
+   * - 1
+     - TUSER decoded, window looked up, word address and lane shifts computed, grant, read address registered
+     -
+   * - 2
+     - converter shift and negate, contributions registered at the converter
+     - macro samples the read address
+   * - 3
+     - contributions cross the die on the contribution bus
+     - read data and contributions captured in the slice
+   * - 4
+     -
+     - lane add, operand from the read register or the bypass, into the sum register
+   * - 5
+     -
+     - macro samples the write, data from the sum register
+
+An operation granted at edge g therefore reads at g+1 and writes at g+4, a read-to-write distance of 3. Write-back comes 5 cycles after acceptance, against the limit of 7.
+
+The distance must be odd. On a stream of consecutive pairs each bank is read at alternate edges, on one parity. An odd distance puts the write on the other parity, where the bank is idle, and ingress does not stall. With a distance of 4 (write at edge 6) the write of pair p falls on the edge at which pair p+4, in the same bank, reads another word. The write wins, and ingress would stall at each write, at half rate. A distance of 6 collides in the same way and would also miss the limit.
+
+If macro wire needs more time, the next legal schedule is read at edge 2 and write at edge 7, a distance of 5. It costs two more register stages on the macro paths and a bypass that reaches distance 5, and it uses the whole 7-cycle limit. We keep it as the fallback only.
+
+Hazards and forwarding
+----------------------
+
+A later operation on the same bank and word that is granted within 3 cycles of an earlier one cannot read the earlier result from memory. It takes it from the slice's bypass instead, with its flags, and skips its own read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 54
+
+   * - Distance
+     - Operand from
+     - Reason
+   * - 1
+     - sum register
+     - the earlier sum is formed at the edge the later read data arrives
+   * - 2
+     - first history register
+     - the later read comes one edge before the earlier write
+   * - 3
+     - second history register
+     - the later read falls on the edge of the earlier write
+   * - 4 or more
+     - memory
+     - the earlier write has landed
+
+Forwarding covers every operation that writes a word: updates, sweep slots, drain and clear slots, and the clearing after reset. An access right after a drain or a sweep therefore starts from the cleared or folded word and cannot write the old sum back over it. Where several earlier operations are in range, the latest one is taken. Flags travel with the lanes through the bypass, so a drain right behind a NaN still sees the NaN.
+
+The distance-1 path (sum register, operand mux, 64-bit adder, sum register) is the loop that must close in one cycle. Back-to-back updates of one element depend on it, and two peer halves of one element run back to back.
+
+A read of a bank at an edge where that bank writes a different word is held one cycle, and the write wins. A stall never reorders operations. It does not occur on a stream of consecutive pairs, because of the odd distance.
+
+Sweeps
+------
+
+The store is cut into 32 granules of 32 elements, which is 8 words in each bank. Each granule has an 11-bit beat counter. A granted beat adds 1 for an FP64 pair and 2 for a peer half, because a folded peer lane can be up to twice a converted field. Every element of the granule has then taken at most as many contributions as the counter shows.
+
+When a granted beat brings its counter to 1,022 or more, the counter returns to 0 and the arbiter sweeps the granule in the next 16 grant slots. The counter stood at 1,021 or less before that beat, and a beat adds at most 2. A counter therefore never exceeds 1,023. No beat of any granule is granted during the sweep. Each slot reads one word, folds it and writes it back with its flags, one word a cycle. At each of the 8 words the slot on the bank that the triggering beat did not use comes first, which keeps the alternation of banks that a stream of consecutive pairs already has.
+
+Stall length
+~~~~~~~~~~~~
+
+The ingress slice has two entries, and ``s_axis_tready`` is registered. It is low while the second entry is full. On a continuous stream of consecutive pairs the slice holds one beat after each edge. Let the triggering beat be accepted at edge t.
+
+- Edge t+1. The triggering beat is granted and the next beat is accepted.
+- Edges t+2 to t+17. The sweep holds all 16 grant slots. At edge t+2 one more beat is accepted, which fills the second entry, and ``s_axis_tready`` is low from edge t+3.
+- Edge t+18. The oldest waiting beat is granted. An entry frees and ``s_axis_tready`` is high again for edge t+19.
+
+No beat is accepted at edges t+3 to t+18, 16 edges, one for each sweep slot. Counted from the triggering grant at edge g, the edges are g+2 to g+17, which also covers a sweep triggered by the first beat granted after another sweep. No sweep slot is held by the stall rule, because the sweep keeps the bank alternation. A stream of one element's peer halves is different. There the element's writes in flight hold some sweep slots, and the sweep's writes hold the next beats, for 18 to 20 low edges per sweep as given in :doc:`interface`.
+
+Overhead
+~~~~~~~~
+
+A sequential fragment over all 1,024 elements is 512 beats and adds 16 to the counter of each granule per pass. Since 1,022 / 16 = 63.875, each granule is swept in the 64th pass, at its 14th beat. Over 64 passes, 32 sweeps of 16 edges add 512 cycles to 32,768 beats, which is 1.5625% more cycles (1.538% of all cycles, or 0.9846 beats per cycle with sweeps counted). In the long run a granule is swept every 1,022 beats, 16 / 1,022 = 1.566% more cycles.
+
+The throughput target excludes these edges, and only these. The testbench predicts each sweep from the reference model and fails on any other edge with ``s_axis_tready`` low in a sequential fragment.
+
+Drains and clears
+-----------------
+
+A drain or clear is a command in the ingress stream and is ordered behind all earlier contributions. When it is granted, the counters of its window's granules return to 0. It then takes one grant slot per word in ascending order. Each slot reads the word (or takes it from the bypass), folds it and writes zeros with cleared flags. Ingress is held until the last slot is granted.
+
+- An FP64 drain sends both elements of a word through the two normalizers and one beat of two results to egress.
+- A peer drain sends the folded lanes, half an element a beat, four beats per word.
+- A clear writes the zeros and sends nothing.
+
+A drain slot is granted only when the egress FIFO has room for all of its beats, counting those still in the pipeline. The loop from that check through the read, the fold and the four normalizer stages into the FIFO takes about 12 cycles, and the FIFO has 16 entries. An FP64 drain therefore runs at one word a cycle while the transmit scheduler takes a beat a cycle, and a peer drain at one word every four cycles. Back-pressure on ``m_axis_tready`` slows a drain but never loses or reorders a beat.
+
+Because ingress is held for the whole drain, a drain may be commanded only when the transmit scheduler can take all of its beats without waiting for our ingress. Two engines that drain to each other would otherwise wait on each other's ingress and deadlock. The NIC meets this by reserving space in the transmit scheduler before it sends the command (see :doc:`integration`).
+
+Reset and power-up
+------------------
+
+After ``rst_n`` is released, the core clears all 512 words (both banks write in each cycle, 256 cycles), the flags and the granule counters, and asks the ring node for its committed window table. ``s_axis_tready`` rises when both are done. Until then no ingress beat is accepted and ``m_axis_tvalid`` is low.
+
+A reset of one domain alone leaves the other running.
+
+- Core reset alone. The pipeline, store, flags and egress FIFO are lost. The ring node keeps its registers, shows ``core_in_reset`` in ``STATUS``, and answers the core's reload request with its committed copy when the reset ends.
+- Ring reset alone. The ring registers return to their defaults, frames are dropped and ``ring_out_valid`` is low. A transfer under way is dropped without a copy. The core keeps its table and goes on accumulating until the next commit.
+
+Each reset acts two edges of its own clock after its pin changes, in both directions. The transfers at the ports in those two edges are given in :doc:`interface`.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk``
+     - 909 ps (1.1 GHz)
+     - everything but the ring node
+   * - ``ring_clk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - the ring node with its configuration and status registers
+
+``ring_clk`` must be at least four times slower than ``clk``. Each reset pin enters through a two-flop synchronizer (``cre_reset_sync``) of its domain, and its output is that domain's synchronous reset. No flip-flop has an asynchronous reset.
+
+Configuration crosses to the core in a four-phase transfer.
+
+- The ring node keeps a working copy, which ring writes change, and a committed copy, which a write to ``COMMIT`` loads.
+- The ring node raises a request. The core copies the committed copy at the rising edge of its synchronized request only, then raises its acknowledge.
+- The ring node lowers the request when it sees the acknowledge, and the core lowers the acknowledge when it sees the request low.
+- The committed copy does not change while a transfer is under way, and its bits need no synchronizers. A commit that arrives during a transfer is held as pending (``commit_pending``). When the transfer ends, the working copy at that moment is committed and a new transfer starts. Any number of commits during one transfer give one more transfer. The core always ends up with the last committed table.
+
+The core copies the table at least two core cycles after the request arrives. We bound the paths between the domains, and the paths from asynchronous inputs to their first flip-flops, to one core period (0.909 ns) with ``set_max_delay``, instead of cutting them. The held copy is then stable when it is taken.
+
+Status crosses to the ring domain bit by bit, each through a two-flop synchronizer (``cre_sync``). Every bit that crosses (``core_in_reset``, ``core_ready``, ``bad_op``, ``window_miss``) is an independent level, and no value is assembled from several bits. Skew between the synchronizers therefore cannot produce a wrong reading. They follow the core by up to three ``ring_clk`` cycles.
+
+After a core reset alone the core raises a reload request, and the ring node answers with a transfer of its committed copy. A ring reset drops the request without a copy, so a ring reset alone cannot disable windows in the middle of traffic.
+
+Configuration ring
+------------------
+
+The ring node is one stage of a ring of 48-bit frames on ``ring_clk``. A read or write whose hop count is 0 is taken by this node and leaves as a reply, which has a separate command code (3). A read or write with another hop count leaves with the count less one. A reply, and any frame with another command, passes all nodes unchanged. A reply therefore cannot be taken by the next node, whatever its hop count, and eight engines chain on one ring. The frame format and the registers are in :doc:`interface`.
+
+Modes and DFT
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - Port budgets
+   * - ``func``
+     - ``clk`` 909 ps, ``ring_clk`` 10 ns
+     - 0
+     - 360 ps on AXI ports, 4.5 ns on ring ports
+   * - ``shift``
+     - both at 10 ns
+     - 1
+     - 40% of the period
+
+The design has full scan. Every flip-flop is a scan flop, in eight chains on ``clk`` (``scan_in[7:0]``) and one chain on ``ring_clk`` (``scan_in[8]``). The chains are declared in the RTL and stitched by location after placement. Clock gates come only from the ``cre_clock_gate`` wrapper, whose SE pin is tied to ``scan_en`` so that gated flops shift. Because resets are synchronous, a reset pin does not disturb shifting. The SRAMs are not scanned. A scan shift simulation through all nine chains is one of our checks.
+
+Floorplan
+---------
+
+The outline is an L, a bounding box with W = 1.5 H whose upper-right corner is cut out for the transmit scheduler. The notch is 0.4 W wide and 0.45 H tall, so the L has an area of::
+
+    WH - 0.4 W x 0.45 H = 0.82 WH = 1.23 H^2
+
+Utilization (cells and macros over the L) starts at 53% and fixes the outline. The macros take 8 x 16.72 x 84 um = 11,236 um^2. The cells are estimated from the register count, about 8,700 flip-flops or 3,200 um^2 as scan flops, at 7,500 um^2 in all. The outline follows::
+
+    L area = (11,236 + 7,500) / 0.53 = 35,350 um^2
+    H = sqrt(35,350 / 1.23) = 169.5 um,  W = 254.3 um
+    notch = 101.7 um x 76.3 um,  bottom strip = 0.55 H = 93.2 um
+
+These outline figures are the pre-synthesis estimate. The outline set from the first synthesis is recorded in runs/, and it replaces them at RTL freeze.
+
+The macros stand in one row along the bottom strip, which must hold the 84 um macro height plus a 2 um core margin and a 2 um halo. From 0.55 H >= 88 um, H must be at least 160 um. The estimate leaves 5.2 um to spare. Three lanes would not fit. Six macros (8,427 um^2) and about 6,000 um^2 of cells give H of about 149 um and a bottom strip of 82 um, below the macro height alone. ``LANES`` stays 4 unless a three-lane floorplan is drawn and reviewed first.
+
+Macro row and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The macros (16.72 um by 84 um, signal pins on the left edge on M4) form four slices. In each slice the bank 0 macro is mirrored so that its pins face right, a channel of 18 um follows, and the bank 1 macro stands unmirrored with its pins facing left. The slice's read registers, lane adders, bypass, resolver lanes and hold buffers sit in the channel, so the 512-bit read and write-back buses stay within their slice. Slices abut back to back, slice 0 at the left. The row is 4 x (16.72 + 18 + 16.72) = 205.8 um long, which leaves 48.5 um of the bottom strip for the ring column at the left end. Slice 2 and slice 3 lie under the notch.
+
+A channel holds about 900 flip-flops (256 read register bits, 128 contribution, 128 sum, 256 history and 128 drain), which are 330 um^2 as scan flops, and about 700 um^2 with the adders, bypass muxes, resolver lanes and hold buffers (estimate). The channel is 18 x 84 = 1,512 um^2, a density near 46% and below the block's 53%, and the free sites take the hold buffers that the short macro-to-register paths need.
+
+What crosses the die is the contribution bus into each slice and the folded drain data out of it, 128 bits each way per slice. Both ends are registered, and the bus has a full cycle. For the two slices under the notch the bus runs over the macros on M5 to M7 and turns up into the left column at the notch corner. Their 512 wires take less than half of the roughly 1,300 M6 tracks over the 84 um of the macro row.
+
+Columns
+~~~~~~~
+
+Above the macro row, left of the notch, the left column follows the data flow from left to right.
+
+- Ingress and the converters at the left edge, next to the ingress pins.
+- The arbiter and the flags store in the middle.
+- The normalizers and the egress FIFO at the right, against the notch's vertical edge where the egress pins are.
+
+The ring node and the crossings sit in a column left of slice 0, near the ring pins at the bottom-left.
+
+The notch holds nothing of ours. It gets a hard placement blockage, no rows and routing obstructions on M1 to M7.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge
+     - Edge length
+     - Mean pitch
+   * - Ingress (``s_axis_*``)
+     - 153
+     - left, left column
+     - 76 um
+     - 0.50 um
+   * - ``clk``, ``rst_n``
+     - 2
+     - left, below ingress
+     -
+     -
+   * - Egress (``m_axis_*``)
+     - 154
+     - notch vertical edge
+     - 76 um
+     - 0.50 um
+   * - Ring (``ring_*``)
+     - 100
+     - bottom, left end
+     - 45 um
+     - 0.45 um
+   * - Scan (``scan_*``)
+     - 19
+     - bottom, right of the ring pins
+     -
+     -
+
+Pins on the left and notch edges use the horizontal layers M4 and M6, and pins on the bottom edge the vertical layers M5 and M7. Signals route on M1 to M7. M8 and M9 belong to the chip.
+
+Power grid
+~~~~~~~~~~
+
+- M1 and M2 rails along the standard-cell rows.
+- M5 straps across the whole L, also over the macros, whose supply pins are on M4.
+- M6 and M7 straps, with the block's supply pins on the M7 straps.
+- No supply metal in the notch.
+
+The chip's M8 straps cross the M7 straps, and the crossings are the feed points of the block (see Power and IR drop).
+
+Clock plan
+----------
+
+The ``clk`` tree has its root near the centroid of the left column, fed from the ``clk`` pin on the left edge. The SRAM clock pins are taken off the macro tree that clock tree synthesis would otherwise build and are hung on the register tree, next to their slice registers. Macros and slice registers then share their latency, and the macro read and write paths do not carry the difference between two trees. The port registers must stay near the block's mean clock arrival, because the port budgets are counted from it.
+
+``ring_clk`` has a small tree of its own in the ring column, fed from its pin at the bottom-left.
+
+Power and IR drop
+-----------------
+
+For IR analysis each SRAM is taken at 3 mW at full rate, 24 mW (38 mA at 0.63 V) for the eight, on top of the cell power from the workload run at the SS corner. The static drop limit is 2% per rail, 12.6 mV at 0.63 V.
+
+The limit is the block's own drop, measured from the feed points where the chip's M8 straps cross our M7 straps. The chip's M8 straps run at a 40 um pitch per rail, VDD and VSS offset by 20 um. Between two straps of a rail no point is more than 20 um along M7 from a feed point. The drop in the chip's M8 and M9 grid adds to ours at the NIC top. The IR budget is therefore split between the levels, and :doc:`integration` gives the feed points to the NIC top.
+
+Timing paths
+------------
+
+The longest paths, estimated by hand at SS with derate before synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate
+   * - SRAM read, macro to read register
+     - about 275 ps
+   * - SRAM write, sum register to macro
+     - about 240 ps
+   * - Lane add with bypass (distance-1 loop)
+     - about 580 ps
+   * - Contribution bus to the farthest slice
+     - about 300 ps
+   * - Normalizer, over four stages
+     - about 1.5 ns of logic
+   * - Ingress and egress ports, time inside the block
+     - about 500 ps available
+
+The period less setup uncertainty is 879 ps. Synthesis and routed timing replace these figures, and runs/ records them.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Target
+     - Value
+     - Checked by
+   * - Corner
+     - SS, 0.63 V, 100 C, with 5% OCV, and hold also at FF
+     - signoff ``corners``, ``slack``
+   * - Core period (``clk``)
+     - 909 ps
+     - signoff ``sdc``, ``slack``
+   * - Ring period (``ring_clk``)
+     - 10 ns
+     - signoff ``sdc``, ``slack``
+   * - Clock uncertainty
+     - 30 ps setup, 8 ps hold
+     - signoff ``sdc``
+   * - AXI port delays
+     - 360 ps in and out, against the block's mean clock arrival
+     - signoff ``sdc``, ``clocks``
+   * - Ring port delays
+     - 4.5 ns in and out
+     - signoff ``sdc``
+   * - Port drivers and loads
+     - ``BUFx4_ASAP7_75t_L``, 10 fF
+     - signoff ``sdc``
+   * - Crossings and asynchronous inputs
+     - at most 0.909 ns
+     - signoff ``constrained``
+   * - Write-back latency
+     - at most 7 cycles without contention (design 5)
+     - signoff ``goals`` (``bench_wb_latency_cycles``)
+   * - Sequential throughput
+     - one beat per cycle, sweep edges excluded
+     - signoff ``goals`` (``bench_seq_beats_per_cycle``)
+   * - SLVT share
+     - at most 35% of instances, LVT unrestricted
+     - own check
+   * - Static IR drop
+     - at most 2% per rail, from the M8 feed points
+     - signoff ``ir``
+   * - SRAM power for IR
+     - 3 mW each at full rate
+     - signoff ``ir``
+   * - Starting utilization
+     - 53% of the L
+     - own check
+   * - Routing layers
+     - signals and supply pins up to M7
+     - signoff ``routing``, own check
+   * - Size
+     - about 50,000 instances planned (estimate), 100,000 ceiling in the limits
+     - signoff ``size``
