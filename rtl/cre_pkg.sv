@@ -5,6 +5,7 @@ package cre_pkg;
   localparam int LANES = 4;
   localparam int LANE_BITS = 64;
   localparam int LANE_STRIDE = 52;                          // anchor step between lanes
+  localparam int OVERLAP_BITS = LANE_BITS - LANE_STRIDE;    // carry bits that a lane holds for the next
   localparam int TOP_FIELD_BITS = 40;                       // input field of the top lane
   localparam int WINDOW_BITS = LANE_STRIDE * (LANES - 1) + TOP_FIELD_BITS;
   localparam int RANGE_BITS = LANE_STRIDE * (LANES - 1) + LANE_BITS;

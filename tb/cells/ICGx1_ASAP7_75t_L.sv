@@ -1,0 +1,20 @@
+// Simulation model of the PDK integrated clock gate cell.
+module ICGx1_ASAP7_75t_L (
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Transparent while CLK is low, so the enable is held for the whole high phase
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

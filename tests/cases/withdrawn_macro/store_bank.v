@@ -1,0 +1,18 @@
+// Deliberately bad input for checks/withdrawn_macro.py: a bank built on the withdrawn macro.
+module store_bank (
+  input clk,
+  input ce,
+  input we,
+  input [7:0] addr,
+  input [255:0] wdata,
+  output [255:0] rdata
+);
+  fakeram7_256x256 u_ram (
+    .clk(clk),
+    .ce_in(ce),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+endmodule
