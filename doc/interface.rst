@@ -3,7 +3,7 @@ Rosefish-CRE interface
 
 Rosefish-CRE accumulates FP64 contributions, and partial sums from peer engines, into exact fixed-point sums held in two SRAM banks. It drains them as correctly rounded FP64 results or as partial sums for the next peer. This note gives what is seen at the ports and registers, cycle by cycle where it matters, so that the block can be verified from it. The numbers it states are the ones the testbench checks.
 
-All core-side events are counted in rising edges of ``clk``. A transfer on an AXI4-Stream port happens at an edge where both ``tvalid`` and ``tready`` are high. Every output is driven from a flip-flop.
+All core-side events are counted in rising edges of ``clk``. A transfer on an AXI4-Stream port happens at an edge where both ``tvalid`` and ``tready`` are high. Every output is driven from a flip-flop, except that ``s_axis_tready`` and ``m_axis_tvalid`` are also forced low by the synchronized core reset.
 
 Ports
 -----
@@ -205,7 +205,7 @@ The arbiter grants at most one operation a cycle. An update accepted at edge 0, 
 
 Every operation that writes a word (update, sweep, drain, clear, reset clearing) is forwarded to later operations on the same word. An operation granted 1, 2 or 3 cycles after an earlier operation on the same bank and word takes that operation's result and flags instead of the memory read, from the latest such operation. At a distance of 4 or more it reads the memory, which by then holds the earlier write. The outcome is the same as if operations ran one at a time in grant order, whatever their distance.
 
-A read of a bank at an edge where that bank writes a different word is not possible. The arbiter then holds the operation one cycle and tries again. The write always wins. The order of operations is never changed by a stall.
+A read of a bank at an edge where that bank writes a different word is not possible. The arbiter then holds the operation one cycle and tries again. The write always wins. The order of operations is never changed by a stall. Note that on streams that are neither consecutive pairs nor one element's halves this rule can settle into one grant every other cycle (for example pairs 2, 1, 3, 4, 5 after an idle cycle) until the stream pauses for two cycles. Only the throughput of sequential fragments is specified.
 
 Sweeps
 ------
@@ -221,7 +221,9 @@ A stream of one element's peer halves has ``s_axis_tready`` low only around swee
 Drains and clears
 -----------------
 
-A drain or clear command is ordered behind every earlier beat. Its window's granule counters return to 0 when it is granted. It then takes one grant slot per word, in ascending element order, and writes zeros with cleared flags to each word. Ingress is held until its last slot is granted. The next operation may follow in the next slot, and reads the cleared word through forwarding.
+A drain or clear command is ordered behind every earlier beat. It is granted in the slot of its first word, and its window's granule counters return to 0 then. It takes one grant slot per word, in ascending element order, and writes zeros with cleared flags to each word. Ingress is held until its last slot is granted. The next operation may follow in the next slot, and reads the cleared word through forwarding.
+
+A drain or clear covers the window's granules up to granule 31. It is discarded, setting ``window_miss``, only when the window is disabled or its granule count is zero.
 
 An FP64 drain sends one egress beat per element pair, in ascending order. A peer drain sends four beats per pair: element 2p low lanes, element 2p high lanes, element 2p+1 low lanes, element 2p+1 high lanes. A read is issued only when the egress FIFO has room for all of its beats, counting those still in the pipeline, so back-pressure on ``m_axis_tready`` never loses or reorders data. Beats leave in the order of the window's elements.
 
@@ -324,14 +326,14 @@ The node registers every frame and sends it on one ``ring_clk`` cycle later. A r
      - ``WINDOW_RANGE`` w
      - read, write
      - 0
-     - bit 31 enable, bits 10:5 granule count (0 to 32), bits 4:0 base granule
+     - bit 31 enable, bits 10:5 granule count (0 to 32; 33 to 63 are stored as written and fail the window check), bits 4:0 base granule
    * - 0x11 + 2w
      - ``WINDOW_EXP`` w
      - read, write
      - 0
      - bits 11:0 base exponent, two's complement
 
-Unlisted addresses and bits read as zero and ignore writes. Writes to ``ID`` and ``STATUS`` are ignored but still answered.
+Unlisted addresses and bits read as zero and ignore writes. Writes to ``ID`` and ``STATUS`` are ignored but still answered. ``ring_out_data`` has no meaning while ``ring_out_valid`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +360,7 @@ Unlisted addresses and bits read as zero and ignore writes. Writes to ``ID`` and
      - ``window_miss``
      - a beat was discarded by the window check since the core reset (sticky)
 
-While ``core_in_reset`` is 1, bits 1, 4 and 5 read 0. Bits 0, 1, 4 and 5 come from the core through two-flop synchronizers, so they follow the core by up to three ``ring_clk`` cycles.
+While ``core_in_reset`` is 1, bits 1, 2, 4 and 5 read 0. ``synced`` also reads 0 after a ring reset, and after a core reset, until the next transfer has ended. Bits 0, 1, 4 and 5 come from the core through two-flop synchronizers, so they follow the core by up to three ``ring_clk`` cycles.
 
 Configuration transfer
 ----------------------
@@ -374,11 +376,11 @@ Resets
 
 Each reset pin passes two flip-flops of its own clock. The domain's synchronous reset acts from the second edge after the pin falls to the second edge after it rises.
 
-Core reset. If ``rst_n`` falls before edge t, the core behaves normally at edges t and t+1, and is reset from edge t+2. Beats accepted up to edge t+1 are discarded with the rest of the core state, and so are egress beats not yet taken. ``s_axis_tready`` and ``m_axis_tvalid`` are low from edge t+2 on. When the reset ends, the core clears every word of both banks (256 cycles, both banks writing each cycle), clears all flags and granule counters, and asks the ring node for the committed table. ``s_axis_tready`` rises once both are done. A beat offered in the first cycle after the reset ends waits, and is accepted at the first edge with ``s_axis_tready`` high. The ring node is not affected, except that ``STATUS`` shows ``core_in_reset``.
+Core reset. If ``rst_n`` falls before edge t, the core behaves normally at edges t and t+1, and is reset from edge t+2. Beats accepted up to edge t+1 are discarded with the rest of the core state, and so are egress beats not yet taken. ``s_axis_tready`` and ``m_axis_tvalid`` are low from edge t+2 on, so no transfer happens at edge t+2. When the reset ends, the core clears every word of both banks (256 cycles, both banks writing each cycle), clears all flags and granule counters, and asks the ring node for the committed table. ``s_axis_tready`` rises once both are done. A beat offered in the first cycle after the reset ends waits, and is accepted at the first edge with ``s_axis_tready`` high. The ring node is not affected, except that ``STATUS`` shows ``core_in_reset``.
 
-Ring reset. If ``ring_rst_n`` falls before ring edge t, frames taken at edges t and t+1 are handled normally, and from edge t+2 the ring registers return to their reset values, ``ring_out_valid`` is low and arriving frames are dropped. When ``ring_rst_n`` rises before ring edge u, frames at edges u and u+1 are dropped and the frame at edge u+2 is the first one taken. A ring reset during a transfer drops the request without a copy being made. The core keeps the table it holds and goes on accumulating with it.
+Ring reset. If ``ring_rst_n`` falls before ring edge t, frames taken at edges t and t+1 are handled normally, and from edge t+2 the ring registers return to their reset values, ``ring_out_valid`` is low and arriving frames are dropped. When ``ring_rst_n`` rises before ring edge u, frames at edges u and u+1 are dropped and the frame at edge u+2 is the first one taken. A ring reset during a transfer drops the request without a copy being made. The core keeps the table it holds and goes on accumulating with it. A ring reset also returns the committed copy to its reset value, every window disabled, so a core reset that follows it before any commit loads that table. After a ring reset the ring node waits for the core to lower the acknowledge of a transfer it cut short before it starts another, and a commit in that time sets ``commit_pending``.
 
-After a core reset alone the core receives the ring node's committed copy. After a ring reset alone the core keeps its table until the next commit, so the ring's registers read as their reset values while the core still holds the earlier table.
+After a core reset alone the core receives the ring node's committed copy. The reload request is raised when the core reset takes effect, the ring node starts the transfer at once, and the core makes its copy at the first ``clk`` edge after its reset ends at which it sees the synchronized request. A commit during a core reset therefore sets ``commit_pending``. After a ring reset alone the core keeps its table until the next commit, so the ring's registers read as their reset values while the core still holds the earlier table.
 
 Scan
 ----
