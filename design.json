@@ -43,7 +43,7 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=hazards",
-      "+test=random +seed=1"
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

@@ -216,7 +216,7 @@ No element can take more than 1,023 contributions between two folds, so no lower
 
 On a continuous stream of consecutive pairs, the sweep shows as exactly 16 consecutive edges with ``s_axis_tready`` low. If the triggering beat is accepted at edge t, no beat is accepted at edges t+3 to t+18, and beats are accepted again from edge t+19. Counted from the grant of the triggering beat at edge g, which is t+1 in that case, the edges are g+2 to g+17. This form also holds when the first beat granted after a sweep triggers the next sweep. The sweep's slots keep the stream's alternation of banks, so none of them is held by a write. No other edge of such a stream has ``s_axis_tready`` low.
 
-A stream of one element's peer halves has ``s_axis_tready`` low only around sweeps. There the element's writes still in flight hold some sweep slots, and the sweep's writes hold the next beats, so a sweep gives 18 to 20 edges with ``s_axis_tready`` low, not all consecutive, as the stall rule above decides.
+A stream of one element's peer halves has ``s_axis_tready`` low only around sweeps. There the element's writes still in flight hold the first sweep slot, after which the slots fall into the one-grant-every-other-cycle pattern of the stall rule, so such a sweep holds ingress for about 32 edges. Every grant, sweep slots included, follows the stall rule, except that a grant served by forwarding reads nothing and cannot be held.
 
 Drains and clears
 -----------------

@@ -197,11 +197,15 @@ class Window:
     def address(self, offset):
         """Element address of an offset, or None when the beat is discarded."""
         granule = offset // GRANULE_ELEMENTS
-        if not self.enable or self.count == 0 or granule >= self.count:
+        if not self.live() or granule >= self.count:
             return None
         if self.base_granule + granule > GRANULES - 1:
             return None
         return GRANULE_ELEMENTS * self.base_granule + offset
+
+    def live(self):
+        """Counts above 32 are stored as written and fail the window check."""
+        return self.enable and 0 < self.count <= GRANULES
 
     def granules(self):
         return range(self.base_granule, min(self.base_granule + self.count, GRANULES))
@@ -267,7 +271,7 @@ class Core:
             return [], None, None
 
         if op in (OP_DRAIN_FP64, OP_DRAIN_PEER, OP_CLEAR):
-            if not window.enable or window.count == 0:
+            if not window.live():
                 self.window_miss = True
                 return [], None, None
             return self.drain(op, window_id, window), None, None

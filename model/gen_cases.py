@@ -46,6 +46,7 @@ class Script:
         self.stream_length = 0
         self.settle = 0
         self.ready_percent = 100
+        self.ready_wait = 0
         self.recent = []
 
     # CONFIGURATION
@@ -83,11 +84,14 @@ class Script:
         self.lines.append("X")
         self.stream_length = 0
 
-    def core_reset(self):
-        """Core reset in mid-traffic, with the next beat offered in the first cycle after it."""
+    def core_reset(self, commit=False):
+        """Core reset in mid-traffic, with the next beat offered in the first cycle after it. With
+        commit, the working copy is committed while the core is in reset."""
+        if commit:
+            self.ring.write(m.REG_COMMIT, 0)
         self.core.reset()
         self.core.load_table(self.ring.committed_table())
-        self.lines.append("Z")
+        self.lines.append("Z %d" % int(commit))
         self.stream_length = 0
 
     def ring_reset(self):
@@ -111,9 +115,11 @@ class Script:
         self.lines.append("Q")
         self.stream_length = 0
 
-    def ready(self, percent):
+    def ready(self, percent, wait=0):
+        """Egress ready percentage; with wait, ready rises only after valid has been high that long."""
         self.ready_percent = percent
-        self.lines.append("R %d" % percent)
+        self.ready_wait = wait
+        self.lines.append("R %d %d" % (percent, wait))
 
     def status(self):
         value = (int(self.core.bad_op) << 4) | (int(self.core.window_miss) << 5)
@@ -132,7 +138,7 @@ class Script:
         if op in (m.OP_DRAIN_FP64, m.OP_DRAIN_PEER, m.OP_CLEAR):
             words = 16 * len(window.granules())
             beats = {m.OP_DRAIN_FP64: words, m.OP_DRAIN_PEER: 4 * words, m.OP_CLEAR: 0}[op]
-            self.settle = words + 3 * beats * 100 // self.ready_percent + 24
+            self.settle = words + 3 * beats * (100 // self.ready_percent + self.ready_wait) + 24
             self.stream_length = 0
         elif stream:
             self.stream_length = self.stream_length + 1 if gap == 0 else 1
@@ -578,6 +584,17 @@ def backpressure_case():
         script.fp64(3, 30, random_value(rng, 20), random_value(rng, 20))
         script.drain(3, peer=True)
         script.quiet()
+
+    # a sink that raises ready only after seeing valid, so egress must not wait for ready
+    script.ready(100, 2)
+    fill(2, 64, -40)
+    script.drain(2)
+    fill(3, 32, 20)
+    script.drain(3, peer=True)
+    script.ready(50, 1)
+    fill(3, 32, 20)
+    script.drain(3)
+    script.quiet()
     script.ready(100)
     return script
 
@@ -761,13 +778,18 @@ def core_reset_case():
             traffic(0, table[0].exponent, 200)
         if round_index == 0:
             script.wait_beats(150)
+            script.core_reset()
         else:
             script.wait_egress(12)
-        script.core_reset()
+            table[1].exponent += 3
+            script.window(1, table[1])
+            script.core_reset(commit=True)
 
+        # window 1 waits for the transfer that a commit during the reset left pending
         script.label("after%d" % round_index)
         script.ready(100)
         traffic(0, table[0].exponent, 40)
+        script.synced()
         script.peer_half(1, 7, 1, (signed_lane(rng, 64), signed_lane(rng, 64)), m.FLAG_RANGE)
         traffic(1, table[1].exponent, 70)
         script.drain(0)
@@ -860,11 +882,23 @@ def ring_case():
     script.fp64(1, 0, bits_of(1.0), bits_of(1.0))
     script.drain(0)
     script.status()
+
+    # a granule count above 32 fails the window check, so the beat leaves nothing behind
+    script.label("oversized")
+    script.window(3, m.Window(True, 40, 10, 0))
+    script.commit()
+    script.fp64(3, 0, bits_of(1.0), bits_of(2.0))
+    script.drain(3)
+    script.window(3, m.Window(True, 1, 10, 0))
+    script.commit()
+    script.drain(3)
+    script.quiet()
     return script
 
 
 # WORKLOAD
-WORKLOAD_PASSES = 66
+LEAD_PASSES = 4
+WORKLOAD_PASSES = 64
 PEER_PASSES = 8
 VALUES = 61
 PEER_VALUES = 29
@@ -892,18 +926,27 @@ def workload_case():
         script.lines.append("P %d %s" % (index, " ".join("%016x" % lane for lane in lanes)))
 
     # the same sequence as the bench builds it
-    beat_index = 0
-    for pass_index in range(WORKLOAD_PASSES):
-        for pair in range(512):
-            element = 2 * pair
-            low = values[(element + 5 * pass_index) % VALUES]
-            high = values[(element + 1 + 5 * pass_index) % VALUES]
-            user = m.s_user(m.OP_ACC_FP64, element // 128, element % 128, 3)
-            egress, sweep, _ = script.core.beat(user, low | (high << 64))
-            if sweep is not None:
-                script.lines.append("T %d" % beat_index)
-            beat_index += 1
-    script.lines.append("F %d" % WORKLOAD_PASSES)
+    def fp64_passes(first, passes):
+        for pass_index in range(first, first + passes):
+            for pair in range(512):
+                element = 2 * pair
+                low = values[(element + 5 * pass_index) % VALUES]
+                high = values[(element + 1 + 5 * pass_index) % VALUES]
+                user = m.s_user(m.OP_ACC_FP64, element // 128, element % 128, 3)
+                egress, sweep, _ = script.core.beat(user, low | (high << 64))
+                if sweep is not None:
+                    script.lines.append("T %d" % (512 * pass_index + pair))
+
+    # a few passes, then drains of the lower half: only granules 0 to 15 restart their counts, so every
+    # granule sweeps at its own point of the measured passes
+    fp64_passes(0, LEAD_PASSES)
+    script.lines.append("F 0 %d 0" % LEAD_PASSES)
+    for window in range(4):
+        script.drain(window)
+    script.quiet()
+    fp64_passes(LEAD_PASSES, WORKLOAD_PASSES)
+    script.lines.append("F %d %d 1" % (LEAD_PASSES, WORKLOAD_PASSES))
+    beat_index = 512 * (LEAD_PASSES + WORKLOAD_PASSES)
     for pass_index in range(PEER_PASSES):
         for element in range(896, 1024):
             lanes = peers[(element + 3 * pass_index) % PEER_VALUES]

@@ -270,6 +270,12 @@ class CoreTest(unittest.TestCase):
         core.beat(m.s_user(6), 0)
         self.assertTrue(core.bad_op)
 
+    def test_count_above_32(self):
+        core = configured_core([m.Window(True, 40, 0, 0)] + [m.Window()] * 7)
+        self.assertEqual(core.beat(m.s_user(m.OP_ACC_FP64, 0, 0, 3), 1)[2], None)
+        self.assertEqual(core.beat(m.s_user(m.OP_DRAIN_FP64, 0), 0)[0], [])
+        self.assertTrue(core.window_miss)
+
     def test_drain_layout(self):
         core = configured_core([m.Window()] * 5 + [m.Window(True, 1, 2, -10)] + [m.Window()] * 2)
         core.beat(m.s_user(m.OP_ACC_FP64, 5, 4, 3), bits_of(1.0) | (bits_of(-2.5) << 64))

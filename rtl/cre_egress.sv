@@ -162,6 +162,7 @@ module cre_egress
   logic [POINTER_BITS:0] fill;
   logic [EGRESS_DEPTH-1:0][ENTRY_BITS-1:0] entries;
   logic load_output;
+  logic output_valid;
 
   for (genvar i = 0; i < EGRESS_DEPTH; i++) begin : gen_entry
     logic entry_clk;
@@ -183,23 +184,26 @@ module cre_egress
 
   // A beat moves to the output register when it is empty or being taken, and
   // its FIFO entry returns to the arbiter as a credit.
-  assign load_output = (fill != '0) & (~m_axis_tvalid | m_axis_tready);
+  assign load_output = (fill != '0) & (~output_valid | m_axis_tready);
+
+  // The synchronized reset withdraws the beat at the edge where it first acts.
+  assign m_axis_tvalid = output_valid & ~rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
       fill <= '0;
-      m_axis_tvalid <= 1'b0;
+      output_valid <= 1'b0;
       credit_return <= 1'b0;
     end else begin
       write_pointer <= write_pointer + POINTER_BITS'(fifo_write);
       read_pointer <= read_pointer + POINTER_BITS'(load_output);
       fill <= fill + (POINTER_BITS+1)'(fifo_write) - (POINTER_BITS+1)'(load_output);
       if (load_output) begin
-        m_axis_tvalid <= 1'b1;
+        output_valid <= 1'b1;
       end else if (m_axis_tready) begin
-        m_axis_tvalid <= 1'b0;
+        output_valid <= 1'b0;
       end
       credit_return <= load_output;
     end

@@ -44,9 +44,13 @@ module cre_ingress
   logic spare_full;
   logic spare_full_next;
   logic accept;
+  logic ready;
   logic [BEAT_BITS-1:0] head_beat;
   logic [BEAT_BITS-1:0] spare_beat;
 
+  // The synchronized reset closes the port at the edge where it first acts,
+  // before the registered ready has fallen, so no beat enters a core in reset.
+  assign s_axis_tready = ready & ~rst;
   assign accept = s_axis_tvalid & s_axis_tready;
   assign spare_full_next = ~pop & (spare_full | (accept & head_full));
 
@@ -54,11 +58,11 @@ module cre_ingress
     if (rst) begin
       head_full <= 1'b0;
       spare_full <= 1'b0;
-      s_axis_tready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       head_full <= (head_full & ~pop) | spare_full | accept;
       spare_full <= spare_full_next;
-      s_axis_tready <= running & ~spare_full_next;
+      ready <= running & ~spare_full_next;
     end
   end
 
@@ -111,7 +115,7 @@ module cre_ingress
 
   assign granule = {1'b0, base_granule} + {1'b0, offset[ELEMENT_BITS-1 -: GRANULE_BITS]};
   assign window_end = (COUNT_BITS+1)'(base_granule) + (COUNT_BITS+1)'(granule_count);
-  assign window_live = window_enable & (granule_count != '0);
+  assign window_live = window_enable & (granule_count != '0) & (granule_count <= COUNT_BITS'(GRANULES));
   assign in_window = ((COUNT_BITS)'(offset[ELEMENT_BITS-1 -: GRANULE_BITS]) < granule_count) & ~granule[GRANULE_BITS];
 
   assign accumulate = (op == OP_ACC_FP64) | (op == OP_ACC_PEER_LOW) | (op == OP_ACC_PEER_HIGH);

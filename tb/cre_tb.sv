@@ -147,9 +147,10 @@ module cre_tb;
   int unsigned stream_beats = 0;
   int unsigned sweeps_predicted = 0;
   int unsigned stall_edges = 0;                   // predicted low edges of s_axis_tready on FP64 stream beats
+  bit stream_checks = 1'b1;                       // off while the core reset is asserted
 
   always @(posedge clk) begin
-    if (offering && (current.mark & MARK_STREAM) && cycle >= offered_at) check_ready();
+    if (stream_checks && offering && (current.mark & MARK_STREAM) && cycle >= offered_at) check_ready();
     if (s_axis_tvalid && s_axis_tready) begin
       accepted(current, cycle, offered_at);
       offering = 1'b0;
@@ -203,6 +204,7 @@ module cre_tb;
     end
     predict_grant(beat, at);
     if (beat.index >= 0) workload_accepted(beat, at, offered);
+    else if (latency_tracking) workload_command(beat);
   endfunction
 
   // GRANT PREDICTION
@@ -263,7 +265,8 @@ module cre_tb;
     offset = int'(beat.user[15:6]);
     if (op == 0) offset = offset & ~1;
     range_value = core_range[beat.user[18:16]];
-    if (op > 2 || !range_value[31] || range_value[10:5] == 0 || offset / 32 >= int'(range_value[10:5]) ||
+    if (op > 2 || !range_value[31] || range_value[10:5] == 0 || range_value[10:5] > 32 ||
+        offset / 32 >= int'(range_value[10:5]) ||
         int'(range_value[4:0]) + offset / 32 > 31) begin
       reset_prediction();
       return;
@@ -286,7 +289,7 @@ module cre_tb;
       fail($sformatf("s_axis_tready %b at edge %0d with a stream beat offered (user %06h), expected %b",
                      s_axis_tready, cycle, current.user, ready));
     end
-    if (!ready && current.index >= 0 && current.index < fp64_passes * PAIRS) stall_edges++;
+    if (!ready && current.index >= measure_first && current.index < measure_first + measure_beats) stall_edges++;
   endfunction
 
   // EGRESS MONITOR
@@ -298,6 +301,8 @@ module cre_tb;
 
   egress_t expected_queue[$];
   int ready_percent = 100;
+  int ready_wait = 0;                             // edges of m_axis_tvalid before m_axis_tready may rise
+  int unsigned valid_edges = 0;
   bit egress_live = 1'b0;
   bit hold_check = 1'b0;
   bit held_valid = 1'b0;
@@ -333,7 +338,8 @@ module cre_tb;
     end else begin
       held_valid = 1'b0;
     end
-    m_axis_tready <= next_random() % 100 < ready_percent;
+    valid_edges = m_axis_tvalid === 1'b1 && !m_axis_tready ? valid_edges + 1 : 0;
+    m_axis_tready <= next_random() % 100 < ready_percent && valid_edges >= ready_wait;
   end
 
   // EDGE TRACE
@@ -582,13 +588,15 @@ module cre_tb;
     end
     core_range = shadow_range;
     clear_shadow();
-    poll_status((1 << STATUS_READY) | (1 << STATUS_IN_RESET), 1 << STATUS_READY, 8, "core after a ring reset");
+    poll_status((1 << STATUS_READY) | (1 << STATUS_IN_RESET) | (1 << STATUS_SYNCED), 1 << STATUS_READY, 8,
+                "core after a ring reset");
     check_window_registers("after a ring reset during a transfer");
   endtask
 
   // SCRIPTS
   // Fields a, b, c and data by line kind: W window, range, -, exponent; B user, gap, mark, data;
-  // E user, -, last, data; N count, lines; S mask, value; R, A, O, F, G one number.
+  // E user, -, last, data; N count, lines; S mask, value; F first pass, passes, measured; R percent,
+  // edges of valid before ready; A, O, G one number; Z commit during the reset.
   byte script_tag[$];
   int script_a[$];
   int script_b[$];
@@ -658,9 +666,11 @@ module cre_tb;
             "B": void'($sscanf(line, "%s %h %h %d %d", word, a, data, b, c));
             "E": void'($sscanf(line, "%s %h %h %d", word, a, data, c));
             "N": void'($sscanf(line, "%s %d %d", word, a, b));
-            "R", "F", "G", "A", "O": void'($sscanf(line, "%s %d", word, a));
+            "G", "A", "O", "Z": void'($sscanf(line, "%s %d", word, a));
+            "R": void'($sscanf(line, "%s %d %d", word, a, b));
+            "F": void'($sscanf(line, "%s %d %d %d", word, a, b, c));
             "S": void'($sscanf(line, "%s %h %h", word, a, b));
-            "C", "Q", "X", "Y", "Z", "M", "I", "U": ;
+            "C", "Q", "X", "Y", "M", "I", "U": ;
             default: fail({"unreadable line in tests/cases/", name, ".txt: ", line});
           endcase
           script_tag.push_back(line[0]);
@@ -779,22 +789,26 @@ module cre_tb;
           line += script_b[line];
         end
         "Q": wait_quiet();
-        "R": ready_percent = script_a[line];
+        "R": begin
+          ready_percent = script_a[line];
+          ready_wait = script_b[line];
+        end
         "S": begin
           wait_quiet();
           poll_status(script_a[line], script_b[line], 6, "sticky status bits");
         end
-        "F": push_fp64_stream(script_a[line]);
+        "F": push_fp64_stream(script_a[line], script_b[line], script_c[line]);
         "G": push_peer_stream(script_a[line]);
         "A": wait_accepted(accepted_count + script_a[line]);
         "O": wait_egress(egress_count + script_a[line]);
         "M": check_window_registers("window registers");
         "I": wait_synced("core table");
-        "Z": core_reset_in_traffic();
+        "Z": core_reset_in_traffic(script_a[line]);
         "Y": begin
           ring_reset_in_traffic();
           check_window_registers("after a ring reset");
-          poll_status((1 << STATUS_READY) | (1 << STATUS_IN_RESET), 1 << STATUS_READY, 8, "core after a ring reset");
+          poll_status((1 << STATUS_READY) | (1 << STATUS_IN_RESET) | (1 << STATUS_SYNCED), 1 << STATUS_READY, 8,
+                      "core after a ring reset");
         end
         "U": ring_registers();
         default: fail("unknown script line");
@@ -804,15 +818,16 @@ module cre_tb;
   endtask
 
   // RESETS
-  // Assert the core reset between edges. Edges t and t+1 run normally and the reset acts at edge t+2,
-  // so the registered ports are judged low from edge t+3; a beat offered until then must be lost.
+  // Assert the core reset between edges. Edges t and t+1 run normally, and from edge t+2 neither port
+  // may transfer. The beat on offer stays until then, so that one taken at t or t+1 must be lost.
   task automatic core_reset_assert(output int unsigned t);
     @(posedge clk);
     #(period_ns * 0.37);
     rst_n = 1'b0;
     t = cycle;
+    stream_checks = 1'b0;
     hold_check = 1'b0;
-    reset_check_from = t + 3;
+    reset_check_from = t + 2;
     reset_check_to = 32'hFFFF_FFFF;
     while (cycle <= t + 2) @(negedge clk);
     egress_live = 1'b0;
@@ -827,6 +842,7 @@ module cre_tb;
     #(period_ns * 0.41);
     rst_n = 1'b1;
     u = cycle;
+    stream_checks = 1'b1;
     reset_check_to = u + CLEAR_EDGES;
     egress_live = 1'b1;
     hold_check = 1'b1;
@@ -840,13 +856,22 @@ module cre_tb;
     end
   endtask
 
-  // The next queued beat is offered for the first edge after the reset ends.
-  task automatic core_reset_in_traffic();
+  // The reload transfer starts when the reset takes effect and stays open until the reset ends, so a
+  // commit in the meantime must wait as commit_pending. The next queued beat is offered for the first
+  // edge after the reset ends.
+  task automatic core_reset_in_traffic(input bit commit_in_reset);
     int unsigned t;
     int unsigned u;
     core_reset_assert(t);
-    poll_status((1 << STATUS_IN_RESET) | (1 << STATUS_READY) | (1 << STATUS_BAD_OP) | (1 << STATUS_MISS),
-                1 << STATUS_IN_RESET, 8, "STATUS during a core reset");
+    poll_status((1 << STATUS_IN_RESET) | (1 << STATUS_READY) | (1 << STATUS_SYNCED) | (1 << STATUS_BAD_OP) |
+                (1 << STATUS_MISS), 1 << STATUS_IN_RESET, 8, "STATUS during a core reset");
+    if (commit_in_reset) begin
+      commit_count++;
+      ring_write(REG_COMMIT, 32'h0, 32'(commit_count & 16'hFFFF));
+      core_range = shadow_range;
+      poll_status((1 << STATUS_PENDING) | (1 << STATUS_SYNCED) | (1 << STATUS_IN_RESET),
+                  (1 << STATUS_PENDING) | (1 << STATUS_IN_RESET), 1, "commit during a core reset");
+    end
     check_window_registers("core in reset");
     core_reset_release(1'b1, u);
   endtask
@@ -934,11 +959,13 @@ module cre_tb;
   int unsigned worst_latency = 0;
   int unsigned matched_writes = 0;
   int unsigned logged_writes = 0;
+  int measure_first = 32'h7FFF_FFFF;              // first beat of the measured FP64 passes
+  int measure_beats = 0;
   int unsigned fp64_first_offer = 0;
   int unsigned fp64_last_accept = 0;
   int unsigned fp64_sweeps = 0;
 
-  function automatic beat_t workload_beat(int index);
+  function automatic beat_t workload_beat(int index, int segment_first);
     beat_t beat;
     int pass;
     int element;
@@ -956,7 +983,7 @@ module cre_tb;
       high = (element + 1 + 5 * pass) % value_count;
       beat.user = {3'd0, 3'(element / 128), 10'(element % 128), 2'd3, 4'd0};
       beat.data = {value_bits[high], value_bits[low]};
-      beat.mark = index >= 3 ? MARK_STREAM : 0;
+      beat.mark = index >= segment_first + 3 ? MARK_STREAM : 0;
     end else begin
       pass = (index - fp64_total) / 256;
       element = PEER_FIRST + ((index - fp64_total) % 256) / 2;
@@ -964,21 +991,27 @@ module cre_tb;
       low = (element + 3 * pass) % peer_count;
       beat.user = {half ? 3'd2 : 3'd1, 3'd7, 10'(element % 128), 2'd0, 4'd0};
       beat.data = {peer_lanes[low][2 * half + 1], peer_lanes[low][2 * half]};
-      beat.mark = index >= fp64_total + 3 ? MARK_STREAM : 0;
+      beat.mark = index >= segment_first + 3 ? MARK_STREAM : 0;
     end
     if (workload_trigger.exists(index)) beat.mark |= MARK_TRIGGER;
     return beat;
   endfunction
 
-  task automatic push_fp64_stream(input int passes);
-    fp64_passes = passes;
-    for (int index = 0; index < passes * PAIRS; index++) ingress_queue.push_back(workload_beat(index));
+  task automatic push_fp64_stream(input int first, input int passes, input int measured);
+    if (first + passes > fp64_passes) fp64_passes = first + passes;
+    if (measured) begin
+      measure_first = first * PAIRS;
+      measure_beats = passes * PAIRS;
+    end
+    for (int index = first * PAIRS; index < (first + passes) * PAIRS; index++) begin
+      ingress_queue.push_back(workload_beat(index, first * PAIRS));
+    end
   endtask
 
   task automatic push_peer_stream(input int passes);
     int first;
     first = fp64_passes * PAIRS;
-    for (int index = first; index < first + passes * 256; index++) ingress_queue.push_back(workload_beat(index));
+    for (int index = first; index < first + passes * 256; index++) ingress_queue.push_back(workload_beat(index, first));
   endtask
 
   function automatic void fold_element(int element);
@@ -1019,8 +1052,8 @@ module cre_tb;
         model_lanes[element][k] += value_lanes[window][low][k];
         model_lanes[element + 1][k] += value_lanes[window][high][k];
       end
-      if (beat.index == 0) fp64_first_offer = offered;
-      fp64_last_accept = at;
+      if (beat.index == measure_first) fp64_first_offer = offered;
+      if (beat.index >= measure_first) fp64_last_accept = at;
     end else begin
       for (int k = 0; k < 2; k++) begin
         model_lanes[element][2 * (op - 1) + k] += beat.data[64 * k +: 64];
@@ -1035,8 +1068,19 @@ module cre_tb;
     end
     if (entry.changed != 0) pending_writes.push_back(entry);
     if (beat.mark & MARK_TRIGGER) begin
-      if (op == 0) fp64_sweeps++;
+      if (op == 0 && beat.index >= measure_first) fp64_sweeps++;
       for (int e = 32 * (element / 32); e < 32 * (element / 32) + 32; e++) fold_element(e);
+    end
+  endfunction
+
+  // A drain or clear empties the lanes of its window, in grant order with the beats around it.
+  function automatic void workload_command(beat_t beat);
+    logic [31:0] range_value;
+    range_value = core_range[beat.user[18:16]];
+    if (beat.user[21:19] >= 3 && beat.user[21:19] <= 5 && range_value[31]) begin
+      for (int e = 32 * int'(range_value[4:0]); e < 32 * int'(range_value[4:0] + range_value[10:5]); e++) begin
+        for (int k = 0; k < 4; k++) model_lanes[e][k] = '0;
+      end
     end
   endfunction
 
@@ -1093,7 +1137,7 @@ module cre_tb;
       fail($sformatf("%0d sweeps on the FP64 stream predicted %0d stall edges", fp64_sweeps, stall_edges));
     end
     cycles = fp64_last_accept - fp64_first_offer + 1 - stall_edges;
-    ratio = real'(fp64_passes * PAIRS) / real'(cycles);
+    ratio = real'(measure_beats) / real'(cycles);
     $display("workload: %0d beats, %0d sweeps, %0d egress beats, %0d cycles", accepted_count, sweeps_predicted,
              egress_count, cycle - start);
     $display("FIGURE seq_beats_per_cycle %0.4f", ratio);

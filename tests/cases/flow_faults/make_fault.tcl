@@ -22,7 +22,9 @@ switch $fault {
   }
   macro_orientation {
     set inst [first_macro a]
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
+    $inst setPlacementStatus FIRM
   }
   cell_in_notch {
     foreach inst [$block getInsts] {
@@ -49,13 +51,15 @@ switch $fault {
     }
   }
   high_utilization {
-    $block setDieArea [odb::Rect_new 0 0 [expr {[$die xMax] * 9 / 10}] [expr {[$die yMax] * 9 / 10}]]
+    set width [expr {[$die xMax] * 9 / 10}]
+    set height [expr {[$die yMax] * 9 / 10}]
+    set outline [odb::Rect]
+    $outline init 0 0 $width $height
+    $block setDieArea $outline
     foreach blockage [$block getBlockages] {
       odb::dbBlockage_destroy $blockage
     }
-    set box [odb::Rect_new [expr {[$die xMax] * 9 / 10 * 6 / 10}] [expr {[$die yMax] * 9 / 10 * 55 / 100}] \
-      [expr {[$die xMax] * 9 / 10}] [expr {[$die yMax] * 9 / 10}]]
-    odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    odb::dbBlockage_create $block [expr {$width * 6 / 10}] [expr {$height * 55 / 100}] $width $height
   }
   slvt_heavy {
     set db [ord::get_db]
