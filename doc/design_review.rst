@@ -26,12 +26,12 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - 4,096 contributions of +2^207 followed by 4,096 of -2^207 overflow the top lane and would set range. Alternating signs do not, and both sums are 0.
      - serious
      - The lanes raise no flag, and the top lane wraps modulo 2^64. The top lane's input field is cut to 40 bits, which leaves 24 bits of headroom for 2^23 full-scale contributions.
-     - ``specials``, both orders and an input one bit above the window
+     - ``specials``: both orders at 2^195 (the case as stated lies above the 196-bit window at base 0, so both of its orders set range and drain as NaN), the peer top-lane case of +3·2^61, +3·2^61 and -3·2^61 against alternating signs, and an input one bit above the window
    * - R4
      - A NaN accepted at edge 0 is written at edge 5. A drain accepted at edge 1 reads the pair at edge 3, takes the sum from the bypass with the old flags, and clears the NaN.
      - minor
      - Flags travel with the lanes through the bypass, and sweeps and drains use the bypass like updates.
-     - ``drain_hazard``, distances 1 to 3
+     - ``hazards``, distances 1 to 3
    * - R5
      - With three lanes, six macros give H of about 149 um at 53%, and the 82 um bottom strip is lower than the 84 um macro.
      - serious if ``LANES`` = 3
@@ -83,7 +83,7 @@ A second reading of the fixed plan found five more cases. Nothing was run for it
      - A beat accepted right after a drain or sweep of its word reads the old word from memory and writes it back, which undoes the drain or sweep.
      - serious
      - Forwarding covers every write, so the beat takes the cleared or folded word.
-     - ``drain_hazard``
+     - ``hazards``
    * - S2
      - Two engines that drain to each other deadlock, because a drain stalled on egress holds its own ingress.
      - serious
