@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs each own check on an input that must fail it, and fails if one passes.
 set -uo pipefail
 
 good_db=${GOOD_DB:-build/rosefish_cre/3_2_scan_stitch.odb}

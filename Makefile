@@ -1,0 +1,113 @@
+DESIGN := rosefish_cre
+BUILD := build/$(DESIGN)
+
+export PLATFORM_DIR := $(CURDIR)/build/platform/asap7
+export OUT_DIR := $(CURDIR)/$(BUILD)
+export REPORT_DIR := $(CURDIR)/$(BUILD)/reports
+export CONSTRAINTS_DIR := $(CURDIR)/constraints
+export STAMP_DIR := $(CURDIR)/$(BUILD)/stamps
+export LOG_DIR := $(CURDIR)/$(BUILD)/logs
+export RTL_FILES := $(shell python3 flow/rtl_files.py)
+
+STAGE := flow/stage.sh
+OPENROAD := openroad -no_init -exit
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+RELEASE := $(PLATFORM_DIR)/RELEASE
+COMMON := flow/common.tcl constraints/func.sdc constraints/shift.sdc $(RELEASE)
+
+.PHONY: all release synth floorplan place global-place cts route final views power-sources \
+	checks check-faults ci-flow signoff-early signoff clean
+
+all: final
+
+# RELEASE SET-UP
+release:
+	@$(STAGE) release --in flow/release.sh $(FLOW_HOME)/platforms/asap7 --out $(RELEASE) -- \
+		bash flow/release.sh $(PLATFORM_DIR)
+
+# SYNTHESIS
+synth: release
+	@$(STAGE) synth --in flow/synth.tcl flow/abc_speed.script $(RTL_FILES) $(RELEASE) --out $(BUILD)/1_synth.v -- \
+		yosys -c flow/synth.tcl
+	@grep -E "cells$$|Chip area|SDFH|DFFHQN" $(BUILD)/reports/synth_stat.txt | head -n 8
+
+# FLOORPLAN, SCAN SWAP, POWER GRID
+floorplan: synth
+	@$(STAGE) floorplan --in flow/floorplan.tcl $(COMMON) $(BUILD)/1_synth.v --out $(BUILD)/2_1_floorplan.odb -- \
+		$(OPENROAD) flow/floorplan.tcl
+	@grep FLOORPLAN $(LOG_DIR)/floorplan.log
+	@$(STAGE) scan_swap --in flow/scan_swap.tcl $(COMMON) $(BUILD)/2_1_floorplan.odb --out $(BUILD)/2_2_scan.odb -- \
+		$(OPENROAD) flow/scan_swap.tcl
+	@$(STAGE) pdn --in flow/pdn.tcl $(COMMON) $(BUILD)/2_2_scan.odb --out $(BUILD)/2_floorplan.odb -- \
+		$(OPENROAD) flow/pdn.tcl
+
+# PLACEMENT
+global-place: floorplan
+	@$(STAGE) global_place --in flow/global_place.tcl $(COMMON) $(BUILD)/2_floorplan.odb --out $(BUILD)/3_1_place_gp.odb -- \
+		$(OPENROAD) flow/global_place.tcl
+	@$(STAGE) scan_stitch --in flow/scan_stitch.tcl $(COMMON) $(BUILD)/3_1_place_gp.odb \
+		--out $(BUILD)/3_2_scan_stitch.odb $(BUILD)/scan_chains.txt -- \
+		$(OPENROAD) flow/scan_stitch.tcl
+
+place: global-place
+	@$(STAGE) detail_place --in flow/detail_place.tcl $(COMMON) $(BUILD)/3_2_scan_stitch.odb --out $(BUILD)/3_place.odb -- \
+		$(OPENROAD) flow/detail_place.tcl
+	@cat $(BUILD)/reports/3_place.summary
+
+# CLOCK TREE
+cts: place
+	@$(STAGE) cts --in flow/cts.tcl $(COMMON) $(BUILD)/3_place.odb --out $(BUILD)/4_cts.odb -- \
+		$(OPENROAD) flow/cts.tcl
+	@cat $(BUILD)/reports/4_cts.summary
+
+# ROUTING
+route: cts
+	@$(STAGE) global_route --in flow/global_route.tcl $(COMMON) $(BUILD)/4_cts.odb --out $(BUILD)/5_1_grt.odb -- \
+		$(OPENROAD) flow/global_route.tcl
+	@cat $(BUILD)/reports/5_1_grt.summary
+	@$(STAGE) detail_route --in flow/detail_route.tcl $(COMMON) $(BUILD)/5_1_grt.odb --out $(BUILD)/5_route.odb -- \
+		$(OPENROAD) flow/detail_route.tcl
+	@cat $(BUILD)/reports/5_route.summary
+
+# FILL AND FINAL DATABASE
+final: route
+	@$(STAGE) final --in flow/final.tcl $(COMMON) $(BUILD)/5_route.odb --out $(BUILD)/6_final.odb $(BUILD)/6_final.v -- \
+		$(OPENROAD) flow/final.tcl
+	@$(STAGE) gds --in flow/gds.py $(BUILD)/6_final.def $(RELEASE) --out $(BUILD)/6_final.gds -- \
+		klayout -zz -rd platform=$(PLATFORM_DIR) -rd in_def=$(BUILD)/6_final.def \
+		-rd out_gds=$(BUILD)/6_final.gds -rd top=$(DESIGN) -r flow/gds.py
+	@cat $(BUILD)/reports/6_final.summary
+
+# HAND-OFF VIEWS
+views: final
+	@$(STAGE) views --in flow/views.sh flow/views.tcl $(COMMON) $(BUILD)/6_final.odb $(BUILD)/6_final.gds \
+		--out $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_SS.lib -- \
+		bash flow/views.sh
+
+# IR FEED POINTS
+# Regenerates the committed feed-point list when the outline changes.
+power-sources: floorplan
+	SOURCES_FILE=$(CURDIR)/signoff/$(DESIGN).power.toml $(OPENROAD) flow/power_sources.tcl
+
+# OWN CHECKS
+CHECK_DB ?= $(BUILD)/3_2_scan_stitch.odb
+checks:
+	python3 checks/withdrawn_macro.py build/platform $(BUILD) $(wildcard build/signoff)
+	CHECK_DB=$(BUILD)/2_floorplan.odb $(OPENROAD) checks/l_utilization.tcl
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) checks/slvt_share.tcl
+	CHECK_DB=$(CHECK_DB) CHECK_CHAINS=$(BUILD)/scan_chains.txt $(OPENROAD) checks/floorplan.tcl
+
+check-faults: global-place
+	bash tests/cases/flow_faults/run.sh
+
+# CI: through global placement and scan stitching, then the own checks
+ci-flow: global-place checks check-faults
+
+signoff-early: global-place
+	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(BUILD)/3_2_scan_stitch.odb
+
+signoff: views
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD)

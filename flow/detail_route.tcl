@@ -1,0 +1,18 @@
+source [file dirname [info script]]/common.tcl
+
+load_checkpoint 5_1_grt.odb
+set ::clock_tree_built 1
+read_constraints func
+
+# DETAILED ROUTE
+# The guides come from the database, as global routing left them.
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+save_checkpoint 5_route.odb
+
+# The routed timing comes from extracted parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+stage_report 5_route

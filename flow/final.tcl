@@ -1,0 +1,27 @@
+source [file dirname [info script]]/common.tcl
+
+load_checkpoint 5_route.odb
+set ::clock_tree_built 1
+read_constraints func
+
+# FILL
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires on M1.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/6_final.spef
+}
+
+# DATABASE AND NETLIST
+save_checkpoint 6_final.odb
+write_def $out_dir/6_final.def
+write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $out_dir/6_final.v
+
+stage_report 6_final

@@ -1,0 +1,28 @@
+source [file dirname [info script]]/common.tcl
+
+load_checkpoint 4_cts.odb
+set ::clock_tree_built 1
+read_constraints func
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+
+# SETTINGS
+# Signals on M2 to M7, the clock on M4 to M7; nothing goes above M7, where
+# the chip's grid runs.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+
+# REPAIR ON ROUTED ESTIMATES
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_incremental.rpt
+
+estimate_parasitics -global_routing
+stage_report 5_1_grt
+save_checkpoint 5_1_grt.odb
