@@ -16,7 +16,7 @@ RELEASE := $(PLATFORM_DIR)/RELEASE
 COMMON := flow/common.tcl constraints/func.sdc constraints/shift.sdc $(RELEASE)
 
 .PHONY: all release synth floorplan place global-place cts route final views power-sources \
-	checks check-faults ci-flow signoff-early signoff clean
+	checks check-faults ci-flow ci signoff-early signoff clean
 
 all: final
 
@@ -45,7 +45,7 @@ floorplan: synth
 global-place: floorplan
 	@$(STAGE) global_place --in flow/global_place.tcl $(COMMON) $(BUILD)/2_floorplan.odb --out $(BUILD)/3_1_place_gp.odb -- \
 		$(OPENROAD) flow/global_place.tcl
-	@$(STAGE) scan_stitch --in flow/scan_stitch.tcl $(COMMON) $(BUILD)/3_1_place_gp.odb \
+	@$(STAGE) scan_stitch --in flow/scan_stitch.tcl flow/gate_checks.tcl $(COMMON) $(BUILD)/3_1_place_gp.odb \
 		--out $(BUILD)/3_2_scan_stitch.odb $(BUILD)/scan_chains.txt -- \
 		$(OPENROAD) flow/scan_stitch.tcl
 
@@ -102,6 +102,24 @@ check-faults: global-place
 
 # CI: through global placement and scan stitching, then the own checks
 ci-flow: global-place checks check-faults
+
+# The function checks run beside the flow; each step counts once in the
+# closing line.
+ci:
+	@mkdir -p build/ci
+	@rm -f build/ci/function.status
+	@(signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function \
+		> build/ci/function.log 2>&1; echo $$? > build/ci/function.status) &
+	@passed=0; failed=0; \
+	if python3 -m unittest discover -s model -p "test_*.py"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if $(MAKE) --no-print-directory ci-flow; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if signoff run $(SIGNOFF_CONFIG) -j 8 --early $(BUILD)/3_2_scan_stitch.odb --out build/signoff/ci-early; \
+		then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	while [ ! -s build/ci/function.status ]; do sleep 5; done; \
+	cat build/ci/function.log; \
+	if [ "$$(cat build/ci/function.status)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 signoff-early: global-place
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(BUILD)/3_2_scan_stitch.odb

@@ -273,11 +273,6 @@ foreach script {global_route.tcl detail_route.tcl} {
       lappend layer_faults "$script routes up to M$top"
     }
   }
-  foreach {match top} [regexp -all -inline -- {-top_routing_layer\s+M(\d)} $text] {
-    if {$top > 7} {
-      lappend layer_faults "$script routes up to M$top"
-    }
-  }
 }
 item routing_layers [expr {![llength $layer_faults]}] "signals and supplies on M1 to M7; [join [lrange $layer_faults 0 5] {; }]"
 

@@ -7,8 +7,7 @@ read_constraints func
 # DETAILED ROUTE
 # The guides come from the database, as global routing left them.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 save_checkpoint 5_route.odb
 

@@ -302,5 +302,6 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+source [file dirname [info script]]/gate_checks.tcl
 stage_report 3_2_scan_stitch
 save_checkpoint 3_2_scan_stitch.odb

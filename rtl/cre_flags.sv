@@ -42,37 +42,49 @@ module cre_flags
   assign write_data = sum & {WORD_FLAGS{~write_zero}};
 
   // STORE
-  // Each word has its own clock gate, which replaces a load multiplexer on every flop.
-  for (genvar w = 0; w < WORDS; w++) begin : gen_word
+  // A clock gate serves a group of eight words of one bank, and each word
+  // loads through its own enable, which keeps the clock tree to 64 gates.
+  localparam int GROUP_WORDS = 8;
+  localparam int GROUP_BITS = 3;
+  localparam int GROUPS = WORDS / GROUP_WORDS;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group
     logic bank_a_clk;
     logic bank_b_clk;
-    logic [WORD_FLAGS-1:0] flags_a;
-    logic [WORD_FLAGS-1:0] flags_b;
 
     cre_clock_gate u_bank_a_gate (
       .clk(clk),
-      .enable(bank_a_write && (bank_a_address == WORD_ADDR_BITS'(w))),
+      .enable(bank_a_write && (bank_a_address[WORD_ADDR_BITS-1:GROUP_BITS] == (WORD_ADDR_BITS-GROUP_BITS)'(g))),
       .scan_en(scan_en),
       .gated_clk(bank_a_clk)
     );
 
     cre_clock_gate u_bank_b_gate (
       .clk(clk),
-      .enable(bank_b_write && (bank_b_address == WORD_ADDR_BITS'(w))),
+      .enable(bank_b_write && (bank_b_address[WORD_ADDR_BITS-1:GROUP_BITS] == (WORD_ADDR_BITS-GROUP_BITS)'(g))),
       .scan_en(scan_en),
       .gated_clk(bank_b_clk)
     );
 
-    always_ff @(posedge bank_a_clk) begin
-      flags_a <= write_data;
-    end
+    for (genvar w = 0; w < GROUP_WORDS; w++) begin : gen_word
+      logic [WORD_FLAGS-1:0] flags_a;
+      logic [WORD_FLAGS-1:0] flags_b;
 
-    always_ff @(posedge bank_b_clk) begin
-      flags_b <= write_data;
-    end
+      always_ff @(posedge bank_a_clk) begin
+        if (bank_a_address[GROUP_BITS-1:0] == GROUP_BITS'(w)) begin
+          flags_a <= write_data;
+        end
+      end
 
-    assign store_a[w] = flags_a;
-    assign store_b[w] = flags_b;
+      always_ff @(posedge bank_b_clk) begin
+        if (bank_b_address[GROUP_BITS-1:0] == GROUP_BITS'(w)) begin
+          flags_b <= write_data;
+        end
+      end
+
+      assign store_a[GROUP_WORDS*g+w] = flags_a;
+      assign store_b[GROUP_WORDS*g+w] = flags_b;
+    end
   end
 
   // READ REGISTER

@@ -15,6 +15,30 @@ proc first_macro {bank} {
 }
 
 switch $fault {
+  macro_overlap {
+    set first [first_macro a]
+    set second [first_macro b]
+    $second setPlacementStatus PLACED
+    lassign [$first getLocation] x y
+    $second setLocation [expr {$x + 2 * $dbu}] $y
+    $second setPlacementStatus FIRM
+  }
+  unconnected_supply {
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        [$inst findITerm VDD] disconnect
+        break
+      }
+    }
+  }
+  unconstrained_endpoint {
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        [$inst findITerm CLK] disconnect
+        break
+      }
+    }
+  }
   macro_in_notch {
     set inst [first_macro b]
     $inst setPlacementStatus PLACED

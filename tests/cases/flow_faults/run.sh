@@ -45,5 +45,24 @@ for entry in macro_in_notch:notch_cells cell_in_notch:notch_cells macro_orientat
   expect_failure "$fault" "$item" env CHECK_DB="$bad_db" openroad -no_init -exit "$check"
 done
 
+# The placement gate of the flow must stop on each of these.
+for fault in macro_overlap unconnected_supply unconstrained_endpoint; do
+  bad_db=$fault_dir/$fault.odb
+  if ! FAULT=$fault GOOD_DB=$good_db BAD_DB=$bad_db openroad -no_init -exit tests/cases/flow_faults/make_fault.tcl \
+    > "$fault_dir/$fault.log" 2>&1; then
+    echo "MISSED $fault: the bad database could not be made (see $fault_dir/$fault.log)"
+    missed=$((missed + 1))
+    continue
+  fi
+  expect_failure "$fault" gate env GATE_DB="$bad_db" openroad -no_init -exit tests/cases/flow_faults/gate.tcl
+done
+
+# A constraint whose query matches nothing, in a copy of the constraints.
+mkdir -p "$fault_dir/constraints"
+cp constraints/*.sdc "$fault_dir/constraints/"
+echo 'set_load 10 [get_ports no_such_port]' >> "$fault_dir/constraints/func.sdc"
+expect_failure unmatched_constraint gate env CONSTRAINTS_DIR="$fault_dir/constraints" GATE_DB="$good_db" \
+  openroad -no_init -exit tests/cases/flow_faults/gate.tcl
+
 echo "faults: $caught passed, $missed failed"
 [ $missed -eq 0 ]
