@@ -11,6 +11,11 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 
+# TIMING REPAIR
+# The wide selects (bank, read address, write data of the flag store) fan out
+# over the whole macro row, and only timing repair sizes their trees.
+repair_timing -setup -setup_margin 20 -max_buffer_percent 10 -verbose
+
 # LEGALIZATION
 set_placement_padding -global -left 1 -right 1
 detailed_placement

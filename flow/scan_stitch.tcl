@@ -129,7 +129,8 @@ proc units_of {instances} {
       lappend members $::follower([lindex $members end])
     }
     set location [$inst getLocation]
-    lappend units [list [expr {[lindex $location 0] / double($::dbu)}] [expr {[lindex $location 1] / double($::dbu)}] $members]
+    set clock_net [[[$inst findITerm CLK] getNet] getName]
+    lappend units [list [expr {[lindex $location 0] / double($::dbu)}] [expr {[lindex $location 1] / double($::dbu)}] $members $clock_net]
   }
   return $units
 }
@@ -151,7 +152,9 @@ proc serpentine {units upward} {
   }
   set rightward 1
   foreach key $keys {
-    set row [lsort -real -index 0 [dict get $bands $key]]
+    # Within a band the flops of one clock net follow each other, so that a
+    # chain link seldom joins two branches of the tree and needs no hold buffer.
+    set row [lsort -index 3 [lsort -real -index 0 [dict get $bands $key]]]
     if {!$rightward} {
       set row [lreverse $row]
     }

@@ -18,7 +18,7 @@ sdc = ["constraints/shift.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/fakeram_256x128.sv"]
+model = ["tb/fakeram_256x128_pkg.sv", "tb/fakeram_256x128.sv"]
 
 # SCAN
 [[inserted]]
@@ -26,3 +26,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tlast"]
+reason = "fragment ends from the receive pipeline carry no meaning for accumulation; every beat stands alone"
