@@ -90,7 +90,7 @@ The outline is a bounding box W by H with W = 1.5 H. Its upper-right corner, 0.4
 - Ingress pins on the left edge, with ``clk`` and ``rst_n`` below them.
 - Egress pins on the notch's vertical edge, the edge that faces the transmit scheduler.
 - Ring pins at the bottom, at the left end, and scan pins at the bottom to their right.
-- Pins on the left and notch edges on M4 and M6, pins on the bottom edge on M5 and M7.
+- Pins on the left and notch edges on M4, pins on the bottom edge on M5.
 - Signals route on M1 to M7 inside the L. M8 and M9 are the chip's, over the block too.
 - Supply pins are the block's M7 straps, VDD and VSS.
 

@@ -369,7 +369,7 @@ Writes to the window registers change only the ring side's working copy. A write
 
 A commit that arrives during a transfer sets ``commit_pending``. When the transfer ends, the working copy at that moment is committed and a new transfer starts. Any number of commits during one transfer give one further transfer. The core therefore always ends up with the last committed table, and ``synced`` shows when it has it.
 
-The core keeps using its table until the copy at a rising request replaces it. A beat uses the table that the core holds when the beat is granted. ``ring_clk`` must be at least four times slower than ``clk``.
+The core keeps using its table until the copy at a rising request replaces it. A beat uses the table that the core holds when the beat is accepted. ``ring_clk`` must be at least four times slower than ``clk``.
 
 Resets
 ------
