@@ -5,6 +5,8 @@ set ::clock_tree_built 1
 read_constraints func
 
 # DETAILED ROUTE
+# The router scales with threads and runs alone at this point of the flow.
+set_thread_count 12
 # The guides come from the database, as global routing left them.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1

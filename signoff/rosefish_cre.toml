@@ -32,3 +32,34 @@ reason = "the flow swaps every flop for its scan twin after the floorplan and st
 what = "unread_input"
 names = ["s_axis_tlast"]
 reason = "fragment ends from the receive pipeline carry no meaning for accumulation; every beat stands alone"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta_n"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and enters through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.meta_n"]
+modes = ["func"]
+reason = "the ring reset pin is asynchronous and enters through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bad_op", "running", "u_arbiter.window_miss", "u_ring_node.core_ack", "u_ring_node.reload", "u_ring_node.request"]
+reason = "single-bit levels between the core and ring clocks: the transfer request and acknowledge, the reload request and the status bits, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_node.core_reset_flag"]
+reason = "the core's reset state reaches the ring node's STATUS through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.committed"]
+to = ["u_ingress.gen_window[*].entry"]
+reason = "the committed window table is held stable while the request is high, and the core copies it only on the rising edge of the synchronized request"
