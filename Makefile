@@ -100,8 +100,23 @@ checks:
 check-faults: global-place
 	bash tests/cases/flow_faults/run.sh
 
+.PHONY: check-scan check-scan-fault check-reset check-reset-fault
+NETLIST ?= $(BUILD)/6_final.v
+CHAINS ?= $(BUILD)/scan_chains.txt
+check-scan:
+	python3 checks/scan_shift/run.py $(NETLIST) $(CHAINS)
+
+check-scan-fault:
+	bash tests/cases/scan_faults/run.sh $(NETLIST) $(CHAINS)
+
+check-reset:
+	bash checks/reset_xcheck/run.sh
+
+check-reset-fault:
+	bash tests/cases/reset_faults/run.sh
+
 # CI: through global placement and scan stitching, then the own checks
-ci-flow: global-place checks check-faults
+ci-flow: global-place checks check-faults check-reset check-reset-fault
 
 # The function checks run beside the flow; each step counts once in the
 # closing line.
@@ -124,8 +139,14 @@ ci:
 signoff-early: global-place
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(BUILD)/3_2_scan_stitch.odb
 
+# Sign-off and the own scripts all run, and the target fails if any failed.
 signoff: views
-	signoff run $(SIGNOFF_CONFIG)
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || failed=1; \
+	$(MAKE) --no-print-directory checks CHECK_DB=$(BUILD)/6_final.odb || failed=1; \
+	$(MAKE) --no-print-directory check-scan || failed=1; \
+	$(MAKE) --no-print-directory check-reset || failed=1; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)

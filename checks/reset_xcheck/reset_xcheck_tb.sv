@@ -16,16 +16,16 @@ module reset_xcheck_tb;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
-  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tvalid = 1'bx;
   logic s_axis_tready;
   logic [127:0] s_axis_tdata = 'x;
   logic [21:0] s_axis_tuser = 'x;
   logic m_axis_tvalid;
-  logic m_axis_tready = 1'b0;
+  logic m_axis_tready = 1'bx;
   logic [127:0] m_axis_tdata;
   logic [22:0] m_axis_tuser;
   logic m_axis_tlast;
-  logic ring_in_valid = 1'b0;
+  logic ring_in_valid = 1'bx;
   logic [47:0] ring_in_data = 'x;
   logic ring_out_valid;
   logic [47:0] ring_out_data;
@@ -34,8 +34,6 @@ module reset_xcheck_tb;
   always #454 clk = ~clk;
   always #5000 ring_clk = ~ring_clk;
 
-  // Data inputs are unknown whenever their valid is low, and so are the
-  // fields that an operation does not read.
   rosefish_cre dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -60,21 +58,54 @@ module reset_xcheck_tb;
     .scan_out(scan_out)
   );
 
-  // MONITORS
-  // Outputs are sampled on the falling edge of their clock. Each domain is
-  // judged from the first falling edge after its power-up reset has acted,
-  // which is the third rising edge after the pin fell, and on to the end.
-  // Note that $isunknown is applied to each signal on its own, because
-  // Icarus 13 returns 1 for a concatenation narrower than 32 bits.
+  // INPUTS AT POWER-UP
+  // Data inputs are unknown whenever their valid is low. The neighbours
+  // come out of reset with the block, so every input is unknown until the
+  // edge before the block's own reset acts, the third after the pin fell.
   bit core_judged = 1'b0;
   bit ring_judged = 1'b0;
+  bit egress_live = 1'b0;
+
+  initial begin
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+    egress_live = 1'b1;
+    @(posedge clk);
+    core_judged = 1'b1;
+  end
+
+  initial begin
+    repeat (2) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    @(posedge ring_clk);
+    ring_judged = 1'b1;
+  end
+
+  // EGRESS BACK-PRESSURE
+  // Ready is taken away on one edge in three, except while a phase holds it low.
+  bit egress_stopped = 1'b0;
+  int egress_phase = 0;
+
+  always @(negedge clk) begin
+    if (egress_live) begin
+      egress_phase = (egress_phase + 1) % 3;
+      m_axis_tready = !egress_stopped && egress_phase != 0;
+    end
+  end
+
+  // MONITORS
+  // Outputs are sampled on the falling edge of their clock, from the first
+  // one after the power-up reset has acted to the end of the run. Note that
+  // $isunknown is applied to each signal on its own, because Icarus 13 can
+  // return 1 for a concatenation of known bits.
   int core_samples = 0;
   int ring_samples = 0;
   int core_unknown = 0;
   int ring_unknown = 0;
   int beats_out = 0;
   int drains_out = 0;
-  int failures = 0;
 
   always @(negedge clk) begin
     if (core_judged) begin
@@ -112,19 +143,11 @@ module reset_xcheck_tb;
     end
   end
 
-  initial begin
-    repeat (3) @(posedge clk);
-    core_judged = 1'b1;
-  end
-
-  initial begin
-    repeat (3) @(posedge ring_clk);
-    ring_judged = 1'b1;
-  end
-
+  // The first failure ends the run, because the sequence cannot go on from it.
   function automatic void fail(string reason);
-    failures++;
-    $display("RESET XCHECK FAIL %s", reason);
+    $display("RESET XCHECK FAIL %s (%0d core and %0d ring samples with an unknown control output)", reason,
+             core_unknown, ring_unknown);
+    $finish;
   endfunction
 
   // RING ACCESS
@@ -165,7 +188,8 @@ module reset_xcheck_tb;
   endtask
 
   // INGRESS
-  // A beat waits for s_axis_tready, as long as the watchdog allows.
+  // A beat stays offered until s_axis_tready takes it, and the next one
+  // follows at once.
   task automatic offer(input logic [127:0] data, input logic [21:0] user);
     @(negedge clk);
     s_axis_tvalid = 1'b1;
@@ -174,14 +198,17 @@ module reset_xcheck_tb;
     for (int i = 0; i < 2000; i++) begin
       @(posedge clk);
       if (s_axis_tready === 1'b1) begin
-        @(negedge clk);
-        s_axis_tvalid = 1'b0;
-        s_axis_tdata = 'x;
-        s_axis_tuser = 'x;
         return;
       end
     end
     fail("a beat waited 2000 cycles for s_axis_tready");
+  endtask
+
+  task automatic ingress_idle();
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = 'x;
+    s_axis_tuser = 'x;
   endtask
 
   function automatic logic [21:0] fp64_user(input int pair);
@@ -192,10 +219,12 @@ module reset_xcheck_tb;
     for (int p = 0; p < count; p++) begin
       offer({64'h4004_0000_0000_0000 + 64'(p), 64'hBFF0_0000_0000_0000 - 64'(p)}, fp64_user(p % PAIRS));
     end
+    ingress_idle();
   endtask
 
   task automatic drain_window();
     offer('x, {OP_DRAIN_FP64, 3'd0, 16'h0000});
+    ingress_idle();
   endtask
 
   task automatic wait_drains(input int count);
@@ -215,16 +244,6 @@ module reset_xcheck_tb;
       fail($sformatf("s_axis_tready is %b after the %s", s_axis_tready, what));
     end
   endtask
-
-  // EGRESS BACK-PRESSURE
-  // Ready is taken away on one edge in three, except while a phase holds it low.
-  bit egress_stopped = 1'b0;
-  int egress_phase = 0;
-
-  always @(negedge clk) begin
-    egress_phase = (egress_phase + 1) % 3;
-    m_axis_tready = !egress_stopped && egress_phase != 0;
-  end
 
   // SEQUENCE
   initial begin
@@ -251,13 +270,11 @@ module reset_xcheck_tb;
     drain_window();
     repeat (40) @(posedge clk);
     fork
-      accumulate_pairs(4);
-      begin
-        repeat (2) @(posedge clk);
-        @(negedge clk);
-        rst_n = 1'b0;
-      end
-    join_any
+      accumulate_pairs(PAIRS);
+    join_none
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
     repeat (8) @(posedge clk);
     egress_stopped = 1'b0;
     @(negedge clk);
@@ -295,18 +312,16 @@ module reset_xcheck_tb;
       fail($sformatf("s_axis_tready is %b at the end", s_axis_tready));
     end
     if (core_unknown > 0 || ring_unknown > 0) begin
-      fail($sformatf("%0d core and %0d ring samples with an unknown control output", core_unknown, ring_unknown));
+      fail("unknown control outputs");
     end
-    if (failures == 0) begin
-      $display("RESET XCHECK PASS %0d core and %0d ring samples judged, %0d egress beats in %0d drains", core_samples,
-               ring_samples, beats_out, drains_out);
-    end
+    $display("RESET XCHECK PASS %0d core and %0d ring samples judged, %0d egress beats in %0d drains", core_samples,
+             ring_samples, beats_out, drains_out);
     $finish;
   end
 
   initial begin
-    #5ms;
-    fail("watchdog: the sequence did not finish in 5 ms");
+    #50us;
+    fail("watchdog: the sequence did not finish in 50 us");
     $finish;
   end
 

@@ -1,0 +1,68 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, from OpenROAD's stage reports (placement and global-route parasitics, ideal clocks before the tree). Area is standard-cell area without fill, taps or macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area
+     - Record
+   * - R01
+     - synthesis
+     - -241 ps (no wires)
+     -
+     -
+     -
+     -
+     - 61,734
+     - 8,265 um2
+     - :doc:`r01_first_synthesis`
+   * - R02
+     - placement
+     - -202.6 ps
+     - -59.3 ns
+     - +1.7 ps
+     - 0
+     -
+     - 62,690
+     - 9,764 um2
+     - :doc:`r02_control_path`
+   * - R03
+     - placement
+     - +4.4 ps
+     - 0
+     - +3.0 ps
+     - 0
+     -
+     - 71,158
+     - 10,511 um2
+     - :doc:`r03_first_full_pass`
+   * - R03
+     - clock tree
+     - +3.0 ps
+     - 0
+     - +9.3 ps
+     -
+     -
+     - 78,856
+     - 11,463 um2
+     - :doc:`r03_first_full_pass`
+   * - R03
+     - global route
+     - +5.2 ps
+     - 0
+     - +10.0 ps
+     - 0
+     -
+     - 80,093
+     - 11,558 um2
+     - :doc:`r03_first_full_pass`
