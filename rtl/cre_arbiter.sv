@@ -133,38 +133,48 @@ module cre_arbiter
   // A drain or clear at the head takes its first word in the slot that grants it.
   logic command_fp64;
   logic command_peer;
+  logic command_read;
   logic [PAIR_BITS-1:0] command_pair;
   logic [PAIR_BITS-1:0] command_offset;
   logic command_last;
 
+  logic [PAIR_BITS-1:0] start_pair;
+
+  assign start_pair = {head_first_granule, GRANULE_PAIR_BITS'(0)};
   assign command_fp64 = command_active ? held_fp64 : head_drain_fp64;
   assign command_peer = command_active ? held_peer : head_drain_peer;
-  assign command_pair = command_active ? held_pair : {head_first_granule, GRANULE_PAIR_BITS'(0)};
+  assign command_read = command_fp64 | command_peer;
+  assign command_pair = command_active ? held_pair : start_pair;
   assign command_offset = command_active ? held_offset : '0;
   assign command_last = command_active & (held_pair == {held_last_granule, {GRANULE_PAIR_BITS{1'b1}}});
 
+  // SWEEP SLOT
+  logic sweep_bank;
+  logic [WORD_ADDR_BITS-1:0] sweep_word;
+
+  assign sweep_bank = sweep_first_bank ^ sweep_slot[0];
+  assign sweep_word = {sweep_granule, sweep_slot[SLOT_BITS-1:1]};
+
   // CANDIDATE
   logic head_turn;
-  logic candidate_valid;
+  logic command_turn;
   op_t candidate;
 
   assign head_turn = running & head_valid & ~sweep_active & ~command_active;
+  assign command_turn = command_active | (head_turn & head_command);
 
   always_comb begin
-    candidate_valid = 1'b0;
     candidate = '0;
     if (sweep_active) begin
-      candidate_valid = 1'b1;
       candidate.write = 1'b1;
       candidate.read = 1'b1;
       candidate.fold = 1'b1;
-      candidate.bank = sweep_first_bank ^ sweep_slot[0];
-      candidate.word = {sweep_granule, sweep_slot[SLOT_BITS-1:1]};
-    end else if (command_active | (head_turn & head_command)) begin
-      candidate_valid = 1'b1;
+      candidate.bank = sweep_bank;
+      candidate.word = sweep_word;
+    end else if (command_turn) begin
       candidate.write = 1'b1;
-      candidate.read = command_fp64 | command_peer;
-      candidate.fold = command_fp64 | command_peer;
+      candidate.read = command_read;
+      candidate.fold = command_read;
       candidate.zero = 1'b1;
       candidate.drain_fp64 = command_fp64;
       candidate.drain_peer = command_peer;
@@ -175,7 +185,6 @@ module cre_arbiter
       candidate.base_exp = command_active ? held_base_exp : head_base_exp;
       candidate.offset = command_offset;
     end else if (head_turn) begin
-      candidate_valid = 1'b1;
       candidate.write = head_update;
       candidate.read = head_update;
       candidate.bank = head_pair[0];
@@ -191,17 +200,24 @@ module cre_arbiter
   op_t add_op;
   op_t sum_op;
   logic history_write;
-  logic history_zero;
-  logic history_bank;
-  logic [WORD_ADDR_BITS-1:0] history_word;
 
   // GRANT
+  // Each source is checked against the pipeline on its own, from registers,
+  // and the grant only picks among the answers. A running sweep or command
+  // updates its own state from its own answer.
+  logic sweep_forward;
+  logic held_forward;
+  logic start_forward;
+  logic head_forward;
+  logic sweep_go;
+  logic held_go;
+  logic start_go;
+  logic head_go;
   logic skip_read;
   logic read_needed;
-  logic bank_busy;
-  logic credit_ok;
   logic grant;
   logic head_grant;
+  logic command_start;
   logic [CREDIT_BITS-1:0] credits;
   logic [2:0] peer_wait;
   logic [2:0] fp64_wait;
@@ -212,19 +228,46 @@ module cre_arbiter
   endfunction
 
   // A word written at distance 1 to 3 comes from the bypass, so its read is skipped.
+  function automatic logic forwarded(input logic [PAIR_BITS-1:0] pair);
+    return same_word(issue_op.write, issue_op.bank, issue_op.word, pair[0], pair[PAIR_BITS-1:1])
+         | same_word(read_op.write, read_op.bank, read_op.word, pair[0], pair[PAIR_BITS-1:1])
+         | same_word(add_op.write, add_op.bank, add_op.word, pair[0], pair[PAIR_BITS-1:1]);
+  endfunction
+
   // Otherwise a read of the bank that the add stage writes next cycle must wait.
-  assign skip_read = same_word(issue_op.write, issue_op.bank, issue_op.word, candidate.bank, candidate.word)
-                   | same_word(read_op.write, read_op.bank, read_op.word, candidate.bank, candidate.word)
-                   | same_word(add_op.write, add_op.bank, add_op.word, candidate.bank, candidate.word);
-  assign read_needed = candidate.read & ~skip_read;
-  assign bank_busy = add_op.write & (add_op.bank == candidate.bank);
+  function automatic logic bank_busy(input logic bank);
+    return add_op.write & (add_op.bank == bank);
+  endfunction
 
-  assign credit_ok = (~candidate.drain_fp64 | ((credits != '0) & (peer_wait == '0)))
-                   & (~candidate.drain_peer | ((credits >= CREDIT_BITS'(PEER_BEATS)) & (peer_wait == '0) & (fp64_wait == '0)));
+  // A drain word is read only with room in the egress FIFO for all its beats.
+  function automatic logic credit_ok(input logic fp64, input logic peer);
+    return (~fp64 | ((credits != '0) & (peer_wait == '0)))
+         & (~peer | ((credits >= CREDIT_BITS'(PEER_BEATS)) & (peer_wait == '0) & (fp64_wait == '0)));
+  endfunction
 
-  assign grant = candidate_valid & ~(read_needed & bank_busy) & credit_ok;
-  assign head_grant = grant & head_turn;
+  // One process, so that every simulator follows the state the functions read.
+  always_comb begin
+    sweep_forward = forwarded({sweep_word, sweep_bank});
+    held_forward = forwarded(held_pair);
+    start_forward = forwarded(start_pair);
+    head_forward = forwarded(head_pair);
+
+    sweep_go = sweep_forward | ~bank_busy(sweep_bank);
+    held_go = (~(held_fp64 | held_peer) | held_forward | ~bank_busy(held_pair[0]))
+            & credit_ok(held_fp64, held_peer);
+    start_go = (~(head_drain_fp64 | head_drain_peer) | start_forward | ~bank_busy(start_pair[0]))
+             & credit_ok(head_drain_fp64, head_drain_peer);
+    head_go = ~head_update | head_forward | ~bank_busy(head_pair[0]);
+  end
+
+  assign head_grant = head_turn & (head_command ? start_go : head_go);
+  assign command_start = head_grant & head_command;
+  assign grant = sweep_active ? sweep_go : (command_active ? held_go : head_grant);
   assign pop = head_grant;
+
+  assign skip_read = sweep_active ? sweep_forward
+                   : (command_active ? held_forward : (head_command ? start_forward : head_forward));
+  assign read_needed = candidate.read & ~skip_read;
 
   op_t granted;
 
@@ -242,9 +285,6 @@ module cre_arbiter
     add_op <= read_op;
     sum_op <= add_op;
     history_write <= sum_op.write;
-    history_zero <= sum_op.zero;
-    history_bank <= sum_op.bank;
-    history_word <= sum_op.word;
     if (rst) begin
       issue_op.write <= 1'b0;
       issue_op.read <= 1'b0;
@@ -295,23 +335,36 @@ module cre_arbiter
   end
 
   // READ CAPTURE AND BYPASS SELECTS
-  // Compares against the stages one cycle ahead, so the selects reach the
-  // adders from flops. A zero-writing operation forwards nothing.
-  logic hit_1;
-  logic hit_2;
-  logic hit_3;
+  // The issue stage is compared with the three stages ahead of it, one cycle
+  // before the read stage needs the answer, and the selects are registered so
+  // that they reach the adders from flops. A zero-writing operation forwards
+  // nothing. The flags store has its own read address, which moves only with
+  // a read, to keep its wide multiplexer off the stage registers.
+  logic ahead_1;
+  logic ahead_2;
+  logic ahead_3;
+
+  assign ahead_1 = same_word(read_op.write, read_op.bank, read_op.word, issue_op.bank, issue_op.word);
+  assign ahead_2 = same_word(add_op.write, add_op.bank, add_op.word, issue_op.bank, issue_op.word);
+  assign ahead_3 = same_word(sum_op.write, sum_op.bank, sum_op.word, issue_op.bank, issue_op.word);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_sum_next <= 1'b0;
+      select_history_1_next <= 1'b0;
+      select_history_2_next <= 1'b0;
+    end else begin
+      select_sum_next <= issue_op.write & ahead_1 & ~read_op.zero;
+      select_history_1_next <= issue_op.write & ~ahead_1 & ahead_2 & ~add_op.zero;
+      select_history_2_next <= issue_op.write & ~ahead_1 & ~ahead_2 & ahead_3 & ~sum_op.zero;
+    end
+    if (issue_op.read) begin
+      read_bank <= issue_op.bank;
+      read_address <= issue_op.word;
+    end
+  end
 
   assign read_capture = read_op.read;
-  assign read_bank = read_op.bank;
-  assign read_address = read_op.word;
-
-  assign hit_1 = same_word(add_op.write, add_op.bank, add_op.word, read_op.bank, read_op.word);
-  assign hit_2 = same_word(sum_op.write, sum_op.bank, sum_op.word, read_op.bank, read_op.word);
-  assign hit_3 = same_word(history_write, history_bank, history_word, read_op.bank, read_op.word);
-
-  assign select_sum_next = read_op.write & hit_1 & ~add_op.zero;
-  assign select_history_1_next = read_op.write & ~hit_1 & hit_2 & ~sum_op.zero;
-  assign select_history_2_next = read_op.write & ~hit_1 & ~hit_2 & hit_3 & ~history_zero;
   assign select_read_next = read_op.read;
   assign fold_next = read_op.fold;
 
@@ -327,30 +380,41 @@ module cre_arbiter
   assign drain_base_exp = sum_op.base_exp;
 
   // GRANULE COUNTERS
-  // A granted beat is added to its counter one cycle later, to keep the
-  // decode out of the counter update. Until then the trigger compare sees the
-  // sum with the pending beat. A triggered granule takes no beat in that
-  // cycle, because its sweep holds the ingress.
+  // A granted beat is added to its counter one cycle later, so the grant only
+  // registers its granule. Each counter keeps registered flags of how close
+  // it is to the threshold (near bit k: at least the threshold less 1 + k),
+  // and the trigger picks the flag for the weight of the beat at the head plus
+  // that of a beat still pending on the same granule.
   logic [GRANULE_BITS-1:0] head_granule;
-  logic [GRANULES-1:0] near_single;
-  logic [GRANULES-1:0] near_double;
   logic update_grant;
   logic trigger;
   logic counter_clear;
-  logic [GRANULES-1:0] counted_granule;             // one-hot, beat granted last cycle
+  logic counted_valid;                              // beat granted last cycle
+  logic [GRANULE_BITS-1:0] counted_index;
   logic counted_peer;
   logic counted_trigger;
+  logic [GRANULES-1:0] counted_granule;
+  logic [GRANULES-1:0][3:0] near;
+  logic [3:0] head_near;
+  logic pending;
+  logic [1:0] near_index;
 
   assign head_granule = head_pair[PAIR_BITS-1 -: GRANULE_BITS];
   assign update_grant = head_grant & head_update;
-  assign trigger = update_grant & (head_peer ? near_double[head_granule] : near_single[head_granule]);
+  assign counted_granule = {GRANULES{counted_valid}} & (GRANULES'(1) << counted_index);
+
+  assign head_near = near[head_granule];
+  assign pending = counted_valid & (counted_index == head_granule);
+  assign near_index = 2'(head_peer) + (pending ? (counted_peer ? 2'd2 : 2'd1) : 2'd0);
+  assign trigger = update_grant & head_near[near_index];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      counted_granule <= '0;
+      counted_valid <= 1'b0;
     end else begin
-      counted_granule <= {GRANULES{update_grant}} & (GRANULES'(1) << head_granule);
+      counted_valid <= update_grant;
     end
+    counted_index <= head_granule;
     counted_peer <= head_peer;
     counted_trigger <= trigger;
   end
@@ -366,75 +430,85 @@ module cre_arbiter
   for (genvar g = 0; g < GRANULES; g++) begin : gen_granule
     logic [GRANULE_COUNT_BITS-1:0] beat_count;
     logic [GRANULE_COUNT_BITS-1:0] counted_sum;
-    logic [GRANULE_COUNT_BITS-1:0] current;
+    logic [GRANULE_COUNT_BITS-1:0] count_next;
+    logic [3:0] near_flags;
 
     assign counted_sum = beat_count + (counted_peer ? GRANULE_COUNT_BITS'(2) : GRANULE_COUNT_BITS'(1));
-    assign current = counted_granule[g] ? counted_sum : beat_count;
-    assign near_single[g] = current >= GRANULE_COUNT_BITS'(SWEEP_THRESHOLD - 1);
-    assign near_double[g] = current >= GRANULE_COUNT_BITS'(SWEEP_THRESHOLD - 2);
 
-    always_ff @(posedge clk) begin
+    always_comb begin
+      count_next = beat_count;
       if (rst | (counter_clear & drained_granules[g])) begin
-        beat_count <= '0;
+        count_next = '0;
       end else if (counted_granule[g]) begin
-        beat_count <= counted_trigger ? '0 : counted_sum;
+        count_next = counted_trigger ? '0 : counted_sum;
       end
     end
+
+    always_ff @(posedge clk) begin
+      beat_count <= count_next;
+      for (int k = 0; k < 4; k++) begin
+        near_flags[k] <= count_next >= GRANULE_COUNT_BITS'(SWEEP_THRESHOLD - 1 - k);
+      end
+    end
+
+    assign near[g] = near_flags;
   end
 
   // SWEEP
   // The sweep starts with the bank that the triggering beat does not use. On a
-  // stream of consecutive pairs no sweep slot then meets a bank conflict.
+  // stream of consecutive pairs no sweep slot then meets a bank conflict. Its
+  // granule and first bank follow the head until the sweep starts.
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_active <= 1'b0;
     end else if (trigger) begin
       sweep_active <= 1'b1;
-    end else if (grant & sweep_active & (sweep_slot == '1)) begin
+    end else if (sweep_active & sweep_go & (sweep_slot == '1)) begin
       sweep_active <= 1'b0;
     end
-    if (trigger) begin
+    if (~sweep_active) begin
       sweep_granule <= head_granule;
       sweep_slot <= '0;
       sweep_first_bank <= ~head_pair[0];
-    end else if (grant & sweep_active) begin
+    end else if (sweep_go) begin
       sweep_slot <= sweep_slot + 1'b1;
     end
   end
 
   // DRAIN AND CLEAR
-  logic command_grant;
-
-  assign command_grant = grant & candidate.zero;
-
+  // The held fields follow the head until a command starts, and step on with
+  // each further slot while it runs.
   always_ff @(posedge clk) begin
     if (rst) begin
       command_active <= 1'b0;
       counter_clear <= 1'b0;
     end else begin
-      if (command_grant) begin
-        command_active <= ~command_last;
+      if (command_active) begin
+        command_active <= ~(held_go & command_last);
+      end else begin
+        command_active <= command_start;
       end
-      counter_clear <= head_grant & head_command;
+      counter_clear <= command_start;
     end
-    if (command_grant) begin
-      held_pair <= command_pair + 1'b1;
-      held_offset <= command_offset + 1'b1;
-    end
-    if (head_grant & head_command) begin
+    if (~command_active) begin
       held_fp64 <= head_drain_fp64;
       held_peer <= head_drain_peer;
       held_window <= head_window;
       held_base_exp <= head_base_exp;
+      held_pair <= start_pair + 1'b1;
+      held_offset <= PAIR_BITS'(1);
       held_last_granule <= head_last_granule;
+    end else if (held_go) begin
+      held_pair <= held_pair + 1'b1;
+      held_offset <= held_offset + 1'b1;
     end
   end
 
   // EGRESS CREDITS
-  logic [CREDIT_BITS-1:0] credits_taken;
+  // The returned credit is added ahead of the grant, which only picks the sum.
+  logic [CREDIT_BITS-1:0] credits_kept;
 
-  assign credits_taken = (grant & candidate.drain_fp64) ? CREDIT_BITS'(1)
-                       : ((grant & candidate.drain_peer) ? CREDIT_BITS'(PEER_BEATS) : '0);
+  assign credits_kept = credits + CREDIT_BITS'(credit_return);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -442,7 +516,13 @@ module cre_arbiter
       peer_wait <= '0;
       fp64_wait <= '0;
     end else begin
-      credits <= credits - credits_taken + CREDIT_BITS'(credit_return);
+      if (grant & candidate.drain_fp64) begin
+        credits <= credits_kept - 1'b1;
+      end else if (grant & candidate.drain_peer) begin
+        credits <= credits_kept - CREDIT_BITS'(PEER_BEATS);
+      end else begin
+        credits <= credits_kept;
+      end
       if (grant & candidate.drain_peer) begin
         peer_wait <= PEER_WAIT;
       end else if (peer_wait != '0) begin

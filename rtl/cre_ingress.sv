@@ -1,9 +1,10 @@
-// Ingress register slice, beat decode and window check, converters and the contribution bus.
+// Ingress register slice with beat decode and window check, converters and the contribution bus.
 module cre_ingress
   import cre_pkg::*;
 (
   input  logic                                 clk,
   input  logic                                 rst,
+  input  logic                                 scan_en,
 
   // AXI4-STREAM SLAVE
   input  logic                                 s_axis_tvalid,
@@ -37,103 +38,183 @@ module cre_ingress
 );
 
   localparam int COUNT_BITS = WINDOW_ENTRY_BITS - 1 - GRANULE_BITS - EXP_BITS;
-  localparam int BEAT_BITS = MACRO_BITS + S_USER_BITS;
+  localparam int PAIR_BITS = ELEMENT_BITS - 1;
+
+  // A beat as the slice holds it: the port fields, its op decoded, and the
+  // parts of its window entry that the rest of the decode needs.
+  typedef struct packed {
+    logic [MACRO_BITS-1:0] data;
+    logic accumulate;
+    logic command;
+    logic reserved;
+    logic fp64;
+    logic peer_low;
+    logic peer_high;
+    logic drain_fp64;
+    logic drain_peer;
+    logic [1:0] half_valid;
+    logic [FLAG_BITS-1:0] peer_flags;
+    logic [WINDOW_ID_BITS-1:0] window;
+    logic [ELEMENT_BITS-1:0] offset;
+    logic live;                             // enabled, granule count 1 to 32
+    logic [GRANULE_BITS-1:0] base_granule;
+    logic [GRANULE_BITS-1:0] limit;         // highest granule offset in the window
+    logic [EXP_BITS-1:0] base_exp;
+  } beat_t;
+
+  // WINDOW TABLE
+  // These depend on the core's table alone and settle long before the beat
+  // arrives. The highest granule offset that a window accepts is the smaller
+  // of its count less one and the distance of its base from granule 31.
+  logic [WINDOWS-1:0] window_live;
+  logic [WINDOWS-1:0][GRANULE_BITS-1:0] window_base;
+  logic [WINDOWS-1:0][GRANULE_BITS-1:0] window_limit;
+  logic [WINDOWS-1:0][EXP_BITS-1:0] window_exp;
+
+  for (genvar w = 0; w < WINDOWS; w++) begin : gen_window
+    logic [WINDOW_ENTRY_BITS-1:0] entry;
+    logic [COUNT_BITS-1:0] granule_count;
+    logic [GRANULE_BITS-1:0] count_limit;
+    logic [GRANULE_BITS-1:0] top_limit;
+
+    assign entry = windows[WINDOW_ENTRY_BITS*w +: WINDOW_ENTRY_BITS];
+    assign granule_count = entry[EXP_BITS +: COUNT_BITS];
+    assign window_base[w] = entry[EXP_BITS+COUNT_BITS +: GRANULE_BITS];
+    assign window_exp[w] = entry[EXP_BITS-1:0];
+    assign window_live[w] = entry[WINDOW_ENTRY_BITS-1] & (granule_count != '0)
+                          & (granule_count <= COUNT_BITS'(GRANULES));
+
+    assign count_limit = GRANULE_BITS'(granule_count - 1'b1);
+    assign top_limit = ~window_base[w];
+    assign window_limit[w] = (count_limit < top_limit) ? count_limit : top_limit;
+  end
+
+  // BEAT CAPTURE
+  // A beat takes its window entry from the table as it is accepted. Only
+  // multiplexers lie between the port and the slice, because the port
+  // fields arrive late in the cycle. The offset is checked against the
+  // window once the beat is held.
+  logic [2:0] op;
+  logic [WINDOW_ID_BITS-1:0] window;
+  beat_t beat;
+
+  assign op = s_axis_tuser[S_USER_OP_LSB +: 3];
+  assign window = s_axis_tuser[S_USER_WINDOW_LSB +: WINDOW_ID_BITS];
+
+  always_comb begin
+    beat.data = s_axis_tdata;
+    beat.accumulate = (op == OP_ACC_FP64) | (op == OP_ACC_PEER_LOW) | (op == OP_ACC_PEER_HIGH);
+    beat.command = (op == OP_DRAIN_FP64) | (op == OP_DRAIN_PEER) | (op == OP_CLEAR);
+    beat.reserved = ~beat.accumulate & ~beat.command;
+    beat.fp64 = (op == OP_ACC_FP64);
+    beat.peer_low = (op == OP_ACC_PEER_LOW);
+    beat.peer_high = (op == OP_ACC_PEER_HIGH);
+    beat.drain_fp64 = (op == OP_DRAIN_FP64);
+    beat.drain_peer = (op == OP_DRAIN_PEER);
+    beat.half_valid = s_axis_tuser[S_USER_HALF_LSB +: 2];
+    beat.peer_flags = s_axis_tuser[S_USER_FLAGS_LSB +: FLAG_BITS];
+    beat.window = window;
+    beat.offset = s_axis_tuser[S_USER_OFFSET_LSB +: ELEMENT_BITS];
+    beat.live = window_live[window];
+    beat.base_granule = window_base[window];
+    beat.limit = window_limit[window];
+    beat.base_exp = window_exp[window];
+  end
 
   // REGISTER SLICE
-  logic head_full;
-  logic spare_full;
-  logic spare_full_next;
-  logic accept;
+  // Two entries with a read and a write pointer. A free entry loads the port
+  // at every edge, so only the pointers and the full flags depend on the grant.
   logic ready;
-  logic [BEAT_BITS-1:0] head_beat;
-  logic [BEAT_BITS-1:0] spare_beat;
+  logic accept;
+  logic read_pointer;
+  logic write_pointer;
+  logic [1:0] entry_full;
+  logic [1:0] entry_full_next;
+  beat_t [1:0] entries;
 
   // The synchronized reset closes the port at the edge where it first acts,
   // before the registered ready has fallen, so no beat enters a core in reset.
   assign s_axis_tready = ready & ~rst;
   assign accept = s_axis_tvalid & s_axis_tready;
-  assign spare_full_next = ~pop & (spare_full | (accept & head_full));
+
+  for (genvar e = 0; e < 2; e++) begin : gen_entry
+    logic popped;
+    logic filled;
+    logic entry_clk;
+    beat_t entry;
+
+    assign popped = pop & (read_pointer == 1'(e));
+    assign filled = accept & (write_pointer == 1'(e));
+    assign entry_full_next[e] = (entry_full[e] & ~popped) | filled;
+
+    cre_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(~entry_full[e]),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= beat;
+    end
+
+    assign entries[e] = entry;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_full <= 1'b0;
-      spare_full <= 1'b0;
+      entry_full <= '0;
+      read_pointer <= 1'b0;
+      write_pointer <= 1'b0;
       ready <= 1'b0;
     end else begin
-      head_full <= (head_full & ~pop) | spare_full | accept;
-      spare_full <= spare_full_next;
-      ready <= running & ~spare_full_next;
+      entry_full <= entry_full_next;
+      read_pointer <= read_pointer ^ pop;
+      write_pointer <= write_pointer ^ accept;
+      ready <= running & ~(&entry_full_next);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~head_full | pop) begin
-      head_beat <= spare_full ? spare_beat : {s_axis_tuser, s_axis_tdata};
-    end
-    if (accept & head_full & ~pop) begin
-      spare_beat <= {s_axis_tuser, s_axis_tdata};
-    end
+  // WINDOW CHECK AND ELEMENT PAIR
+  // Worked out in both entries, so that the read pointer only picks a result.
+  logic [1:0] entry_update;
+  logic [1:0] entry_command;
+  logic [1:0] entry_miss;
+  logic [1:0][PAIR_BITS-1:0] entry_pair;
+
+  for (genvar e = 0; e < 2; e++) begin : gen_check
+    logic [GRANULE_BITS-1:0] offset_granule;
+    logic in_window;
+
+    assign offset_granule = entries[e].offset[ELEMENT_BITS-GRANULE_BITS +: GRANULE_BITS];
+    assign in_window = entries[e].live & (offset_granule <= entries[e].limit);
+
+    assign entry_update[e] = entries[e].accumulate & in_window;
+    assign entry_command[e] = entries[e].command & entries[e].live;
+    assign entry_miss[e] = (entries[e].accumulate & ~in_window) | (entries[e].command & ~entries[e].live);
+    assign entry_pair[e] = {entries[e].base_granule + offset_granule,
+                            entries[e].offset[ELEMENT_BITS-GRANULE_BITS-1:1]};
   end
 
-  assign head_valid = head_full;
+  // HEAD BEAT
+  // The read pointer always names the older beat, so the head is valid
+  // whenever either entry is full.
+  beat_t head;
 
-  // FIELDS
-  logic [MACRO_BITS-1:0] head_data;
-  logic [S_USER_BITS-1:0] head_user;
-  logic [2:0] op;
-  logic [ELEMENT_BITS-1:0] offset;
-  logic [1:0] half_valid;
-  logic [FLAG_BITS-1:0] peer_flags;
-
-  assign head_data = head_beat[MACRO_BITS-1:0];
-  assign head_user = head_beat[BEAT_BITS-1:MACRO_BITS];
-  assign op = head_user[S_USER_OP_LSB +: 3];
-  assign head_window = head_user[S_USER_WINDOW_LSB +: WINDOW_ID_BITS];
-  assign offset = head_user[S_USER_OFFSET_LSB +: ELEMENT_BITS];
-  assign half_valid = head_user[S_USER_HALF_LSB +: 2];
-  assign peer_flags = head_user[S_USER_FLAGS_LSB +: FLAG_BITS];
-
-  // WINDOW LOOKUP
-  logic [WINDOW_ENTRY_BITS-1:0] entry;
-  logic window_enable;
-  logic [GRANULE_BITS-1:0] base_granule;
-  logic [COUNT_BITS-1:0] granule_count;
-
-  assign entry = windows[WINDOW_ENTRY_BITS*head_window +: WINDOW_ENTRY_BITS];
-  assign window_enable = entry[WINDOW_ENTRY_BITS-1];
-  assign base_granule = entry[EXP_BITS+COUNT_BITS +: GRANULE_BITS];
-  assign granule_count = entry[EXP_BITS +: COUNT_BITS];
-  assign head_base_exp = entry[EXP_BITS-1:0];
-
-  // BOUNDS CHECK
-  logic [GRANULE_BITS:0] granule;
-  logic [COUNT_BITS:0] window_end;
-  logic window_live;
-  logic in_window;
-  logic accumulate;
-  logic command;
-
-  assign granule = {1'b0, base_granule} + {1'b0, offset[ELEMENT_BITS-1 -: GRANULE_BITS]};
-  assign window_end = (COUNT_BITS+1)'(base_granule) + (COUNT_BITS+1)'(granule_count);
-  assign window_live = window_enable & (granule_count != '0) & (granule_count <= COUNT_BITS'(GRANULES));
-  assign in_window = ((COUNT_BITS)'(offset[ELEMENT_BITS-1 -: GRANULE_BITS]) < granule_count) & ~granule[GRANULE_BITS];
-
-  assign accumulate = (op == OP_ACC_FP64) | (op == OP_ACC_PEER_LOW) | (op == OP_ACC_PEER_HIGH);
-  assign command = (op == OP_DRAIN_FP64) | (op == OP_DRAIN_PEER) | (op == OP_CLEAR);
-
-  assign head_update = accumulate & window_live & in_window;
-  assign head_command = command & window_live;
-  assign head_miss = (accumulate | command) & ~head_update & ~head_command;
-  assign head_reserved = ~accumulate & ~command;
-  assign head_peer = (op == OP_ACC_PEER_LOW) | (op == OP_ACC_PEER_HIGH);
-  assign head_drain_fp64 = (op == OP_DRAIN_FP64);
-  assign head_drain_peer = (op == OP_DRAIN_PEER);
-  assign head_pair = {granule[GRANULE_BITS-1:0], offset[ELEMENT_BITS-GRANULE_BITS-1:1]};
-
-  // A window that runs past the last granule is drained up to granule 31
-  assign head_first_granule = base_granule;
-  assign head_last_granule = (window_end >= (COUNT_BITS+1)'(GRANULES)) ? GRANULE_BITS'(GRANULES - 1)
-                                                                     : GRANULE_BITS'(window_end - 1'b1);
+  assign head = entries[read_pointer];
+  assign head_valid = |entry_full;
+  assign head_update = entry_update[read_pointer];
+  assign head_peer = head.peer_low | head.peer_high;
+  assign head_command = entry_command[read_pointer];
+  assign head_drain_fp64 = head.drain_fp64;
+  assign head_drain_peer = head.drain_peer;
+  assign head_miss = entry_miss[read_pointer];
+  assign head_reserved = head.reserved;
+  assign head_pair = entry_pair[read_pointer];
+  assign head_first_granule = head.base_granule;
+  assign head_last_granule = head.base_granule + head.limit;
+  assign head_window = head.window;
+  assign head_base_exp = head.base_exp;
 
   // ISSUE REGISTERS, EDGE 1
   logic [MACRO_BITS-1:0] value;
@@ -148,13 +229,13 @@ module cre_ingress
   assign issue_update = pop & head_update;
 
   always_ff @(posedge clk) begin
-    value <= head_data;
-    base_exp <= head_base_exp;
-    value_valid <= half_valid & {2{issue_update & (op == OP_ACC_FP64)}};
-    peer_low <= issue_update & (op == OP_ACC_PEER_LOW);
-    peer_high <= issue_update & (op == OP_ACC_PEER_HIGH);
-    peer_odd <= offset[0];
-    peer_flags_issue <= peer_flags;
+    value <= head.data;
+    base_exp <= head.base_exp;
+    value_valid <= head.half_valid & {2{issue_update & head.fp64}};
+    peer_low <= issue_update & head.peer_low;
+    peer_high <= issue_update & head.peer_high;
+    peer_odd <= head.offset[0];
+    peer_flags_issue <= head.peer_flags;
   end
 
   // CONVERTERS

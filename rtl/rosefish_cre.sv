@@ -98,6 +98,7 @@ module rosefish_cre
   cre_ingress u_ingress (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
     .s_axis_tdata(s_axis_tdata),
