@@ -18,7 +18,7 @@ The block is **not signed off**. The RTL is frozen at commit b6bf6b5; later RTL 
 | Acceptance to store write-back | at most 7 cycles | 5 | bench `workload` |
 | SLVT share of instances | at most 35% | 26.6% after synthesis | R03 |
 | Static IR drop per rail | at most 2% | not measured yet | |
-| Starting utilization of the L | 53% | 52.7% | R03 floorplan |
+| Starting utilization of the L | 53% | 52.8% (W 273.02 um, H 181.98 um) | R03 floorplan |
 | Instances | 50,000 (estimate) | 70,063 after synthesis, 80,093 after repair | R03 |
 
 SRAM timing rests on the kit's typical-only model with a 10% derate, so every figure above is an estimate until sign-off.
