@@ -48,6 +48,7 @@ class Script:
         self.ready_percent = 100
         self.ready_wait = 0
         self.recent = []
+        self.mark = 0
 
     # CONFIGURATION
     def label(self, name):
@@ -163,6 +164,7 @@ class Script:
             if not mark & MARK_STREAM:
                 self.stream_length = 0
                 self.settle = 24
+        self.mark = mark
         self.lines.append("B %06x %032x %d %d" % (user, data, gap, mark))
         for beat in egress:
             self.lines.append("E %06x %032x %d" % (beat.user, beat.data, beat.last))
@@ -506,6 +508,8 @@ def sweep_case():
     script = Script("sweep")
     script.window(0, m.Window(True, 1, 7, 0))
     script.window(1, m.Window(True, 1, 8, -30))
+    script.window(2, m.Window(True, 2, 18, -40))
+    script.window(3, m.Window(True, 1, 12, -20))
     script.commit()
 
     # one word past 2,048 contributions of a full lane-0 field: lane 0 survives only by sweeps
@@ -555,7 +559,127 @@ def sweep_case():
         script.fp64(0, 2, values[5], values[6], stream=True)
         script.drain(0, peer=True)
     script.quiet()
+
+    sweep_forwarding(script)
+    sweep_approaches(script)
     return script
+
+
+def conflict_free(recent, granule, first, count):
+    """Whether consecutive pairs of a granule, from pair first on, pass the bank conflict test of Script.beat."""
+    recent = list(recent)
+    for index in range(count):
+        pair = (first + index) % 16
+        place = (pair % 2, 8 * granule + pair // 2)
+        older = recent[-3]
+        if older[0] == place[0] and older[1] != place[1] and place not in recent[-3:]:
+            return False
+        recent = (recent + [place])[-3:]
+    return True
+
+
+def sweep_forwarding(script):
+    """Sweeps whose first slots, word 0 of each bank, take a write still in flight from the trigger or the
+    beats before it. A tail lists (pair, peer half or None) up to the triggering beat. It follows a fill of
+    consecutive pairs that ends at the given pair, so that no beat meets a bank conflict."""
+    rng = random.Random(24)
+    window = 3
+    granule = 12
+    base = -20
+    tails = [
+        # slot 0 from distance 2, slot 1 from the trigger at distance 2
+        (15, [(0, None), (1, None)]),
+        (15, [(0, None), (0, None), (0, None), (1, None)]),
+        # slot 0 only from distance 3, slot 1 from distance 2 over an older write at distance 3
+        (15, [(0, None), (1, None), (1, None)]),
+        # trigger outside the first words: both slots only from distance 3
+        (4, [(1, None), (0, None), (4, None)]),
+        # trigger outside the first words: slot 0 only from distance 2
+        (14, [(1, None), (0, None), (3, None)]),
+        # peer halves
+        (0, [(0, 0), (0, 1), (1, 0), (1, 1)]),
+        (15, [(0, 0), (1, 0), (0, 1)]),
+        (4, [(1, 1), (0, 0), (4, 1)]),
+    ]
+    for last_fill, tail in tails:
+        weight = sum(1 if half is None else 2 for _, half in tail)
+        fill = m.SWEEP_THRESHOLD - weight
+        for index in range(fill):
+            pair = (last_fill - fill + 1 + index) % 16
+            script.fp64(window, 2 * pair, random_value(rng, base, -10, 100), random_value(rng, base, -10, 100),
+                        gap=0 if index else 8, stream=True)
+        assert script.core.counters[granule] == fill
+        for position, (pair, half) in enumerate(tail):
+            if half is None:
+                _, sweep = script.fp64(window, 2 * pair, random_value(rng, base, -10, 100),
+                                       random_value(rng, base, -10, 100), stream=True)
+            else:
+                element = 2 * pair + rng.getrandbits(1)
+                lanes = (signed_lane(rng, 60), signed_lane(rng, 60))
+                _, sweep = script.peer_half(window, element, half, lanes, stream=True)
+            assert script.mark & MARK_STREAM
+            assert (sweep is not None) == (position == len(tail) - 1)
+        # carry on past the sweep without a bank conflict, so that its stall edges are checked
+        start = next(first for first in range(16) if conflict_free(script.recent, granule, first, 24))
+        for index in range(24):
+            pair = (start + index) % 16
+            script.fp64(window, 2 * pair, random_value(rng, base, -10, 100), random_value(rng, base, -10, 100),
+                        stream=True)
+            assert script.mark & MARK_STREAM
+        drain_both(script, window)
+    script.quiet()
+
+
+def sweep_approaches(script):
+    """Granule 18 reaches its trigger once by each kind of beat: FP64 or peer, with or without a beat of the
+    same granule granted just before. Every trigger falls on a checked stream."""
+    rng = random.Random(25)
+    window = 2
+    base = -40
+
+    def value():
+        return random_value(rng, base, -10, 100)
+
+    def lanes():
+        return (signed_lane(rng, 58), signed_lane(rng, 58))
+
+    def fp64_alone(index):
+        # granule 18 in bank 0, granule 19 in bank 1, in turn
+        if index < 40:
+            return script.fp64(window, 2 * (index % 16), value(), value(), gap=0 if index else 8, stream=True)
+        if index % 2:
+            return script.fp64(window, 34 + 4 * (index // 2 % 8), value(), value(), stream=True)
+        return script.fp64(window, 4 * (index // 2 % 8), value(), value(), stream=True)
+
+    def fp64_run(index):
+        return script.fp64(window, 2 * (index % 16), value(), value(), gap=0 if index else 8, stream=True)
+
+    def mixed(index):
+        if index % 2:
+            return script.peer_half(window, 4 * (index // 2 % 8) + 2, index // 2 % 2, lanes(), stream=True)
+        return script.fp64(window, 4 * (index // 2 % 8), value(), value(), gap=0 if index else 8, stream=True)
+
+    def peer_run(index):
+        pair = 2 * (index // 4 % 8) + index % 2
+        return script.peer_half(window, 2 * pair, index // 2 % 2, lanes(), gap=0 if index else 8, stream=True)
+
+    for approach in (fp64_alone, fp64_run, mixed, peer_run):
+        index = 0
+        while True:
+            _, sweep = approach(index)
+            index += 1
+            if sweep is not None:
+                break
+            assert script.core.counters[19] < m.SWEEP_THRESHOLD - 40
+            if script.core.counters[18] >= 950:
+                assert script.mark & MARK_STREAM
+        assert sweep == 18 and script.mark & MARK_STREAM
+        for _ in range(24):
+            approach(index)
+            index += 1
+            assert script.mark & MARK_STREAM
+        script.drain(window, peer=approach is mixed)
+    script.quiet()
 
 
 # EGRESS BACK-PRESSURE
