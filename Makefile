@@ -10,6 +10,7 @@ export LOG_DIR := $(CURDIR)/$(BUILD)/logs
 export RTL_FILES := $(shell python3 flow/rtl_files.py)
 
 STAGE := flow/stage.sh
+$(shell mkdir -p $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR))
 OPENROAD := openroad -no_init -exit
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 RELEASE := $(PLATFORM_DIR)/RELEASE

@@ -113,10 +113,10 @@ Edges are rising edges of ``clk``, counted from the edge at which a beat is acce
      - Ingress, arbiter and converters
      - Slice
    * - 0
-     - beat captured in the ingress slice
+     - beat captured in the ingress slice with its op decoded and its window entry
      -
    * - 1
-     - TUSER decoded, window looked up, word address and lane shifts computed, grant, read address registered
+     - offset checked against the window, word address and lane shifts computed, grant, read address registered
      -
    * - 2
      - converter shift and negate, contributions registered at the converter

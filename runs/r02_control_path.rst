@@ -13,7 +13,7 @@ Synthesis with flow/abc_speed.script (R01) gave 61,564 instances. Placement with
                                                856.5   data required time
                                               -202.6   slack (VIOLATED)
 
-Diagnosis. All 586 failing endpoints lay in one loop of control logic: the ingress slice's head beat, through the 8:1 window lookup, the bounds check, the op decode, the hazard, bank-stall, sweep-trigger and credit terms, to the arbiter's grant, and back into the 150-bit multiplexers of the slice's head and spare entries. The datapath (lane adders, converters, normalizers) met timing.
+Diagnosis. All 586 failing endpoints lay in one loop of control logic: the ingress slice's head beat, through the 8:1 window lookup, the bounds check, the op decode, the hazard, bank-stall, sweep-trigger and credit terms, to the arbiter's grant, and back into the 150-bit multiplexers of the slice's head and spare entries. The datapath was within about 30 ps of the period (converters -21 ps, normalizers -28 ps) and the lane adders met it.
 
 Fix. The beat is decoded on its way into the two-entry slice, from the ingress ports (window lookup, bounds check, pair, granule and base exponent are stored with it); the slice keeps its entries in place and moves a registered pointer, so the grant drives two flops instead of a buffered 150-bit select; and the arbiter precomputes the bank-busy, hazard and trigger terms from registered state. The specification now says that a beat uses the window table that the core holds when the beat is accepted.
 
