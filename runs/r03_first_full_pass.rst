@@ -20,4 +20,12 @@ Clock tree. The SRAM clock pins are taken off before the tree and each gets a le
 
 Global route. No overflow on any layer (M2 43%, M3 40%, M4 32%, M6 24%, M7 0.3%), 846 mm of wire. With routed parasitics 244 setup endpoints failed by up to 41 ps and 1,040 hold endpoints by up to 29 ps; repair closed both (1,200 more hold buffers).
 
-Detailed route. Started at 12 threads. The first iteration reported 13,340 violations at 60%, which later iterations have to clear; the run had not finished when this record was written, so fill, extraction, GDS, views and the sign-off run of this database are still open (signoff/pending).
+Detailed route. Started at 12 threads (peak memory 29.9 GB). The first iteration took 49 minutes and ended with many markers, which the later iterations have to clear:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 29376.
+   [INFO DRT-0267] cpu time = 08:27:08, elapsed time = 00:48:51, memory = 27009.64 (MB), peak = 29893.87 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+The run had not finished when this record was written, so fill, extraction, GDS, views and the sign-off run of this database are still open (signoff/pending). Where the markers lie, and whether the channels between the macro pairs need a lower cell density or soft blockages, has not been read yet; that comes first in the next pass.

@@ -66,3 +66,13 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 80,093
      - 11,558 um2
      - :doc:`r03_first_full_pass`
+   * - R03
+     - detailed route, first iteration
+     -
+     -
+     -
+     -
+     - 29,376
+     - 80,093
+     - 11,558 um2
+     - :doc:`r03_first_full_pass`
