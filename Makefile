@@ -81,7 +81,7 @@ final: route
 
 # HAND-OFF VIEWS
 views: final
-	@$(STAGE) views --in flow/views.sh flow/views.tcl $(COMMON) $(BUILD)/6_final.odb $(BUILD)/6_final.gds \
+	@$(STAGE) views --in flow/views.sh flow/views.tcl flow/lef_l_shape.py $(COMMON) $(BUILD)/6_final.odb $(BUILD)/6_final.gds \
 		--out $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_SS.lib -- \
 		bash flow/views.sh
 
@@ -101,7 +101,7 @@ checks:
 check-faults: global-place
 	bash tests/cases/flow_faults/run.sh
 
-.PHONY: check-scan check-scan-fault check-reset check-reset-fault
+.PHONY: check-scan check-scan-fault check-lef check-lef-fault check-reset check-reset-fault
 NETLIST ?= $(BUILD)/6_final.v
 CHAINS ?= $(BUILD)/scan_chains.txt
 check-scan:
@@ -109,6 +109,12 @@ check-scan:
 
 check-scan-fault:
 	bash tests/cases/scan_faults/run.sh $(NETLIST) $(CHAINS)
+
+check-lef:
+	python3 checks/lef_notch.py $(BUILD)/views/$(DESIGN).lef $$(cat $(BUILD)/notch.txt)
+
+check-lef-fault:
+	! python3 checks/lef_notch.py $(BUILD)/abstract_box.lef $$(cat $(BUILD)/notch.txt)
 
 check-reset:
 	bash checks/reset_xcheck/run.sh
@@ -146,6 +152,7 @@ signoff: views
 	signoff run $(SIGNOFF_CONFIG) -j 8 || failed=1; \
 	$(MAKE) --no-print-directory checks CHECK_DB=$(BUILD)/6_final.odb || failed=1; \
 	$(MAKE) --no-print-directory check-scan || failed=1; \
+	$(MAKE) --no-print-directory check-lef check-lef-fault || failed=1; \
 	$(MAKE) --no-print-directory check-reset || failed=1; \
 	[ $$failed -eq 0 ]
 

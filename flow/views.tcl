@@ -26,7 +26,19 @@ read_sdc $constraints_dir/func.sdc
 write_timing_model -library_name ${top}_$corner $view_dir/${top}_$corner.lib
 
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
+  # The notch belongs to the transmit scheduler, so the abstract is cut to the
+  # L: its obstructions are clipped and OVERLAP rectangles give the outline.
+  write_abstract_lef -bloat_occupied_layers $out_dir/abstract_box.lef
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set notch [[lindex [$block getBlockages] 0] getBBox]
+  set notch_x [expr {[$notch xMin] / double($dbu)}]
+  set notch_y [expr {[$notch yMin] / double($dbu)}]
+  file copy -force $out_dir/abstract_box.lef $view_dir/$top.lef
+  puts [exec python3 flow/lef_l_shape.py $view_dir/$top.lef $notch_x $notch_y]
+  set channel [open $out_dir/notch.txt w]
+  puts $channel "$notch_x $notch_y"
+  close $channel
   set ::timing_model 0
   read_sdc $constraints_dir/func.sdc
   write_sdc -no_timestamp $view_dir/${top}_func.sdc
