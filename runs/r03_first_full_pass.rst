@@ -20,6 +20,18 @@ Clock tree. The SRAM clock pins are taken off before the tree and each gets a le
 
 Global route. No overflow on any layer (M2 43%, M3 40%, M4 32%, M6 24%, M7 0.3%), 846 mm of wire. With routed parasitics 244 setup endpoints failed by up to 41 ps and 1,040 hold endpoints by up to 29 ps; repair closed both (1,200 more hold buffers).
 
+The worst setup path after global route is the egress unit's peer-beat select into a FIFO entry. Its capture clock arrives 65 ps before its launch clock, which takes most of its margin:
+
+.. code-block:: text
+
+   Startpoint: u_egress.peer_beats[3]$_SDFF_PN0_
+   Endpoint: u_egress.entries[1490]$_DFF_P_
+                         448.6  448.6   clock network delay (propagated)
+   ...     6 cells ...         1214.1   data arrival time
+                         383.0 1292.0   clock network delay (propagated)
+                               1219.3   data required time
+                                  5.2   slack (MET)
+
 Detailed route. Started at 12 threads (peak memory 29.9 GB). The first iteration took 49 minutes and ended with many markers, which the later iterations have to clear:
 
 .. code-block:: text
