@@ -23,7 +23,7 @@ The block is **not signed off**. The RTL is frozen at commit b6bf6b5; later RTL 
 
 SRAM timing rests on the kit's typical-only model with a 10% derate, so every timing figure above is an estimate until sign-off.
 
-What passes now: `signoff run --only lock,design,bench,coverage,mutants` on the frozen RTL (coverage 99.6% of lines and 99.4% of branches, 30 of 30 and 20 of 20 mutants caught), `structure` and `crossings` on the clock-tree database of R03, and `--early` on its stitched database. What is open: detailed routing of R03 had not converged when this pass ended (about 29,000 markers after the first iteration), so there is no final database, GDS, parasitics, hand-off views or whole sign-off run yet, and the hand-off LEF does not give the L shape yet. [signoff/pending](signoff/pending) lists each open item with its reason and, where one exists, its estimate.
+What passes now: `signoff run --only lock,design,bench,coverage,mutants` on the frozen RTL (coverage 99.6% of lines and 99.4% of branches, 30 of 30 and 20 of 20 mutants caught), `structure` and `crossings` on the clock-tree database of R03, and `--early` on its stitched database. What is open: detailed routing of R03 had not converged when this pass ended (about 29,000 markers after the first iteration), so there is no final database, GDS, parasitics, hand-off views or whole sign-off run yet. The views stage cuts the hand-off abstract to the L, and its notch check has so far run only on an abstract of the clock-tree database. [signoff/pending](signoff/pending) lists each open item with its reason and, where one exists, its estimate.
 
 ## Tools
 
