@@ -40,4 +40,4 @@ Detailed route. Started at 12 threads (peak memory 29.9 GB). The first iteration
    [INFO DRT-0267] cpu time = 08:27:08, elapsed time = 00:48:51, memory = 27009.64 (MB), peak = 29893.87 (MB)
    [INFO DRT-0195] Start 1st optimization iteration.
 
-The run had not finished when this record was written, so fill, extraction, GDS, views and the sign-off run of this database are still open (signoff/pending). Where the markers lie, and whether the channels between the macro pairs need a lower cell density or soft blockages, has not been read yet; that comes first in the next pass.
+The marker count rose through the first iteration (6,780 at 30%, 13,340 at 60%, 17,898 at 90%), and the second iteration ran at about an hour per iteration (20% in 13 minutes), so the run was not converging within this pass. The run had not finished when this record was written, so fill, extraction, GDS, views and the sign-off run of this database are still open (signoff/pending). Where the markers lie, and whether the channels between the macro pairs need a lower cell density or soft blockages, has not been read yet; that comes first in the next pass.
