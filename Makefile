@@ -156,7 +156,7 @@ signoff-early: global-place
 # Sign-off and the own scripts all run, and the target fails if any failed.
 signoff: views
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record || failed=1; \
 	$(MAKE) --no-print-directory checks CHECK_DB=$(BUILD)/6_final.odb || failed=1; \
 	$(MAKE) --no-print-directory check-scan || failed=1; \
 	$(MAKE) --no-print-directory check-lef check-lef-fault || failed=1; \

@@ -15,7 +15,13 @@ detailed_route -output_drc $report_dir/5_route_drc.rpt -drc_report_iter_step 1 \
 
 save_checkpoint 5_route.odb
 
-# The routed timing comes from extracted parasitics.
+# The routed timing comes from extracted parasitics, read into each corner;
+# without read_spef the timer kept its placement estimates. The extraction
+# drops the router's patch wires, so nothing is saved after it.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/5_route_report.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/5_route_report.spef
+}
 stage_report 5_route

@@ -25,6 +25,12 @@ global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -max_buffer_percent 10
+# Timing repair removes buffers and adds hold buffers after repair_design: in
+# R04 that left 6 pins at up to 378 ps against 320 here, and after routing 12
+# other pins at up to 343 ps, since routed slews differ from these estimates
+# both ways. Slew is repaired once more with a 20% margin, then hold again.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
