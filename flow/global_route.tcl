@@ -26,10 +26,11 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -max_buffer_percent 10
 # Timing repair removes buffers and adds hold buffers after repair_design: in
-# R04 that left 6 pins at up to 378 ps against 320 here, and after routing 12
-# other pins at up to 343 ps, since routed slews differ from these estimates
-# both ways. Slew is repaired once more with a 20% margin, then hold again.
-repair_design -slew_margin 20 -cap_margin 10
+# R04 that left 6 pins at up to 378 ps against 320 here. The 12 pins that
+# failed after routing (up to 343 ps) were estimated here at 236 to 257 ps,
+# so routed slews on long nets come out about 1.37 times these estimates.
+# Slew is repaired once more with a 30% margin (224 ps), then hold again.
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
