@@ -136,3 +136,33 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 78,689
      - 11,470 um2
      - :doc:`r04_routing`
+   * - R05
+     - placement
+     - +21.0 ps
+     - 0
+     - +2.1 ps
+     - 0
+     -
+     - 71,179
+     - 10,528 um2
+     - :doc:`r05_clean_make`
+   * - R05
+     - clock tree
+     - +11.2 ps
+     - 0
+     - +9.8 ps
+     -
+     -
+     - 77,846
+     - 11,398 um2
+     - :doc:`r05_clean_make`
+   * - R05
+     - global route
+     - +5.4 ps
+     - 0
+     - +10.0 ps
+     - 0
+     -
+     - 79,036
+     - 11,530 um2
+     - :doc:`r05_clean_make`
