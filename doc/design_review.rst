@@ -103,4 +103,4 @@ A second reading of the fixed plan found five more cases. Nothing was run for it
      - The hand-off LEF is the bounding box, so it claims the notch and the transmit scheduler cannot be placed there.
      - serious
      - L-shaped abstract with OVERLAP rectangles and no obstruction in the notch.
-     - the views stage cuts the abstract to the L (flow/lef_l_shape.py), and checks/lef_notch.py places a notch-sized dummy beside it and fails on the bounding-box abstract; passes on the final views of run R04
+     - the views stage cuts the abstract to the L (flow/lef_l_shape.py), and checks/lef_notch.py places a notch-sized dummy beside it and fails on the bounding-box abstract; passes on the final views of runs R04 and R05

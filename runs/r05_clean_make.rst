@@ -55,6 +55,108 @@ Before this run we tried the repair on R04's routed database instead: the extrac
 Detailed route
 --------------
 
-The first iteration took 45.4 minutes at 12 threads (R04: 31.7) and left 22,048 markers (R04: 21,235). The CPU time rose in the same proportion (8.3 hours against 6.0) for 0.4% more cells, so the machine was slower in this run.
+The router reached zero markers in its eighth iteration, after 2 hours 51 minutes at 12 threads (30.4 CPU hours, peak 32.9 GB). Each iteration took 1.1 to 1.5 times as long as in R04 with about as many markers, and the CPU time rose by 31% (R04: 23.2 hours) for 0.4% more cells, which points to a slower machine rather than a harder route.
 
-The route had reached its second iteration when this part of the record was written; the rest follows when the run ends.
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Markers after it (R04)
+     - Elapsed (R04)
+   * - 0
+     - 22,048 (21,235)
+     - 45.4 min (31.7)
+   * - 1
+     - 2,341 (2,308)
+     - 63.3 min (48.7)
+   * - 2
+     - 1,170 (1,126)
+     - 39.9 min (27.9)
+   * - 3
+     - 38 (26)
+     - 15.2 min (13.4)
+   * - 4 (guide tiles)
+     - 3 (1)
+     - 6.0 min (3.9)
+   * - 5 and 6 (guide tiles)
+     - 1, 1
+     - 0.2 min
+   * - 7 (stubborn tiles)
+     - 0
+     - 0.6 min
+
+Routed-timing repair
+--------------------
+
+With the extraction read into both corners, the routed database missed setup by 32.6 ps on 9 endpoints and held hold with +1.6 ps, and no pin broke the slew or capacitance limit. The threshold-swap stage mended setup in two rounds:
+
+.. code-block:: text
+
+   5_route        setup WNS    -32.6 ps  TNS     -103.6 ps  hold WNS     1.6 ps  cells 79036  cell area 11530 um2
+   ECO round 0: 9 failing endpoints, 42 cells swapped
+   ECO round 1: 1 failing endpoints, 7 cells swapped
+   ECO 49 cells swapped to SLVT, 0 undone for hold
+   5_eco          setup WNS      8.5 ps  TNS        0.0 ps  hold WNS     1.6 ps  cells 79036  cell area 11530 um2
+
+Final database and views
+------------------------
+
+The final stage placed fillers and read the extraction into both corners: setup +8.5 ps at SS, hold +1.6 ps at FF, 79,036 instances and 11,530 um^2 of cells, 55.9% of the L as routed. The stages from synthesis to the hand-off views took 3 hours 52 minutes.
+
+Sign-off
+--------
+
+``make signoff`` ran ``signoff run signoff/rosefish_cre.toml -j 8 --record`` whole, both modes at SS, TT and FF, in 37 minutes. Slew passed at every corner, and the only failure was the pending row for slew, under which nothing failed any more:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 744 s
+   FAIL  electrical   13 of 14 items passed, 732 s
+           fail pending/slew/*: nothing fails under the pending row rosefish_cre:electrical:slew/*: remove the row
+   SIGNOFF FAIL rosefish_cre (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The clone also lay where sign-off could not reach the locked limits, so ``lock`` read N/A. The row was removed, the locked limits were made reachable from the clone's folder, and ``make signoff`` was started again in the same clone. The first run was stopped while its own scripts ran, since the second repeats them. The second found every stage up to date and ran the sign-off and the own scripts:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 781 s
+   PASS  slack        36 of 36 items passed, 785 s
+   SIGNOFF PASS rosefish_cre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+This second ``make signoff`` took 35 minutes with the own scripts, and exited 0. Its figures equal the first run's and are recorded in runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Whole sign-off run
+     - R04
+     - R05
+   * - Setup slack (func, SS)
+     - +2.1 ps
+     - +8.5 ps
+   * - Hold slack (func, FF)
+     - +1.7 ps
+     - +1.6 ps
+   * - Worst slew at SS (limit 320 ps)
+     - 342.8 ps, 12 pins over
+     - 303.4 ps
+   * - Port skew (clk, SS; limit 45.45 ps)
+     - 30.2 ps
+     - 29.3 ps
+   * - Clock slew at TT (limit 60 ps)
+     - 53.4 ps
+     - 52.7 ps
+   * - IR drop VDD and VSS (estimate; limit 2%)
+     - 1.53%, 1.67%
+     - 1.53%, 1.69%
+   * - Power on ``workload`` at SS (estimate)
+     - 72.46 mW
+     - 72.57 mW
+   * - Routed wire
+     - 711 mm
+     - 711 mm
+
+The own scripts passed on the final database and netlist: L utilization 52.86% at the floorplan and 55.92% as placed, SLVT share 23.7% (18,767 of 79,036), no trace of the withdrawn macro, the floorplan and scan targets (12 checks), scan shift through all nine chains with no mismatch, the four-state reset check (1,325 core and 118 ring samples), and the notch check on the L-shaped LEF, which fails as it should on the bounding-box abstract.
+
+Not done in this run: the DRC deck ran on the 107 windows of 532 that sign-off samples, so the other windows are unchecked, and the SRAM figures (timing, power, IR) rest on the typical-only model and the assumed 3 mW per SRAM.
