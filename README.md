@@ -43,4 +43,4 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants`, the reference model's self-test, the flow through global placement and scan stitching with its placement gate, its own checks and their fault cases, the four-state reset check with its fault cases, and `signoff run --early` on the stitched database.
 
-`make` builds every stage from a clean checkout into `build/rosefish_cre/`: release set-up, synthesis, floorplan, scan, power grid, placement, clock tree, global and detailed routing, the routed-timing repair, fill, the final database and the GDS. In R05 the stages to the hand-off views took 3 hours 52 minutes on 15 cores, 2 hours 51 minutes of them in detailed routing, and the sign-off run about 40 minutes more. `make views` writes the hand-off views, and `make signoff` runs the whole sign-off and the project's own scripts (utilization, SLVT share, withdrawn macro, floorplan and scan targets, scan shift, four-state reset). Each stage is rerun when the content of its inputs changes.
+`make` builds every stage from a clean checkout into `build/rosefish_cre/`: release set-up, synthesis, floorplan, scan, power grid, placement, clock tree, global and detailed routing, the routed-timing repair, fill, the final database and the GDS. In R05 the stages to the hand-off views took 3 hours 52 minutes on 15 cores, 2 hours 51 minutes of them in detailed routing, and the sign-off run about 40 minutes more. `make views` writes the hand-off views, and `make signoff` runs the whole sign-off, which writes its figures to runs/signoff.csv, and the project's own scripts (utilization, SLVT share, withdrawn macro, floorplan and scan targets, scan shift, four-state reset). Each stage is rerun when the content of its inputs changes.
