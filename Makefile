@@ -16,18 +16,18 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 RELEASE := $(PLATFORM_DIR)/RELEASE
 COMMON := flow/common.tcl constraints/func.sdc constraints/shift.sdc $(RELEASE)
 
-.PHONY: all release synth floorplan place global-place cts route eco final views power-sources \
+.PHONY: all platform release record own-checks synth floorplan place global-place cts route eco final views power-sources \
 	checks check-faults ci-flow ci signoff-early signoff clean
 
 all: final
 
-# RELEASE SET-UP
-release:
+# PLATFORM SET-UP (a run-time copy of the kit's platform under build/)
+platform:
 	@$(STAGE) release --in flow/release.sh $(FLOW_HOME)/platforms/asap7 --out $(RELEASE) -- \
 		bash flow/release.sh $(PLATFORM_DIR)
 
 # SYNTHESIS
-synth: release
+synth: platform
 	@$(STAGE) synth --in flow/synth.tcl flow/abc_speed.script $(RTL_FILES) $(RELEASE) --out $(BUILD)/1_synth.v -- \
 		yosys -c flow/synth.tcl
 	@grep -E "cells$$|Chip area|SDFH|DFFHQN" $(BUILD)/reports/synth_stat.txt | head -n 8
@@ -153,15 +153,36 @@ ci:
 signoff-early: global-place
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(BUILD)/3_2_scan_stitch.odb
 
-# Sign-off and the own scripts all run, and the target fails if any failed.
-signoff: views
+# The own scripts that run on the final database and the views.
+own-checks: views
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record || failed=1; \
 	$(MAKE) --no-print-directory checks CHECK_DB=$(BUILD)/6_final.odb || failed=1; \
 	$(MAKE) --no-print-directory check-scan || failed=1; \
 	$(MAKE) --no-print-directory check-lef check-lef-fault || failed=1; \
 	$(MAKE) --no-print-directory check-reset || failed=1; \
 	[ $$failed -eq 0 ]
+
+# Sign-off and the own scripts all run, and the target fails if any failed.
+# The whole run compares its figures with the committed runs/signoff.csv.
+signoff: views
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	[ $$failed -eq 0 ]
+
+# The release run: the release bars, where nothing may be open, and the own
+# scripts.
+release: views
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --release || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	[ $$failed -eq 0 ]
+
+# Re-recording the main figures is deliberate: run it after a change that
+# moves them, and commit runs/signoff.csv with the run record that explains
+# the move.
+record: views
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/record
 
 clean:
 	rm -rf $(BUILD)

@@ -32,10 +32,11 @@ if {![info exists ::scan_free] || !$::scan_free} {
 }
 
 # PORT ENVIRONMENT
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-# A timing model would count the clock driver into every arc, so the view
-# session (::timing_model set) leaves the clock ports undriven.
+# A timing model would count the port drivers into its arcs (the clock
+# driver into every arc), so the view session (::timing_model set) leaves all
+# ports undriven and the NIC top times its own drivers.
 if {![info exists ::timing_model] || !$::timing_model} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
 }
 set_load 10 [all_outputs]

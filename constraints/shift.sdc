@@ -25,10 +25,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_case_analysis 1 [get_ports scan_en]
 
 # PORT ENVIRONMENT
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-# A timing model would count the clock driver into every arc, so the view
-# session (::timing_model set) leaves the clock ports undriven.
+# A timing model would count the port drivers into its arcs (the clock
+# driver into every arc), so the view session (::timing_model set) leaves all
+# ports undriven and the NIC top times its own drivers.
 if {![info exists ::timing_model] || !$::timing_model} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
 }
 set_load 10 [all_outputs]

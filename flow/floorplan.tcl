@@ -10,11 +10,22 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The die is the bounding box of the L, W = 1.5 H. The notch (0.4 W by 0.45 H,
-# upper right) belongs to the neighbouring block, so the L is 0.82 W H and the
-# utilization of 53% is taken over the L. Flip-flops are counted at the area of
-# their scan twins, which replace them right after the floorplan.
-set utilization 0.53
+# The outline was frozen with the RTL and is fixed here, so that an ECO or a
+# tool update cannot move the die, the notch or the pins that the NIC top has
+# reserved. It was derived once (doc/spec.rst, "Outline"): the die is the
+# bounding box of the L, W = 1.5 H, the notch (0.4 W by 0.45 H, upper right)
+# belongs to the neighbouring block, and the L held the synthesized cells, with
+# flip-flops at the area of their scan twins, and the macros at 53%. H was
+# snapped up to whole row pairs (0.54 um), W to 0.432 um columns, and the notch
+# corner to the same grids.
+set die_width 273.024
+set die_height 181.98
+set notch_x 163.728
+set notch_y 99.9
+
+# The stage prints the L utilization that the current netlist gives at the
+# frozen outline. Flip-flops count at the area of their scan twins, which
+# replace them right after the floorplan.
 set cell_area 0.0
 set macro_area 0.0
 set flop_count 0
@@ -31,24 +42,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
-set height_raw [expr {sqrt($l_area / (0.82 * 1.5))}]
-
-# The height is a whole number of row pairs (0.54 um) and the width a
-# multiple of 0.432 um, which both the 0.054 um sites and the 0.048 um tracks
-# divide. The notch corner keeps to the same grids.
-set row_pair 0.54
-set column 0.432
-set die_height [expr {ceil($height_raw / $row_pair) * $row_pair}]
-set die_width [expr {ceil(1.5 * $die_height / $column) * $column}]
-set notch_x [expr {round(0.6 * $die_width / $column) * $column}]
-set notch_y [expr {round(0.55 * $die_height / $row_pair) * $row_pair}]
-
+set l_area [expr {$die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y)}]
+puts [format "FLOORPLAN frozen outline W %.3f um, H %.3f um, die %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "FLOORPLAN frozen notch from x %.3f um and y %.3f um; L area %.1f um2" $notch_x $notch_y $l_area]
 puts [format "FLOORPLAN cells %.1f um2 (%d flip-flops at scan area), macros %.1f um2" $cell_area $flop_count $macro_area]
-puts [format "FLOORPLAN L area (cells + macros) / %.2f = %.1f um2" $utilization $l_area]
-puts [format "FLOORPLAN H = sqrt(L / (0.82 * 1.5)) = %.2f um, snapped to %.2f; W = %.2f um" $height_raw $die_height $die_width]
-puts [format "FLOORPLAN notch from x %.2f (0.6 W) and y %.2f (0.55 H); L utilization %.1f%%" \
-  $notch_x $notch_y [expr {100.0 * ($cell_area + $macro_area) / ($die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y))}]]
+puts [format "FLOORPLAN L utilization at the frozen outline %.2f%%" [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
 
 # The macro row must fit under the notch with the core margin and a halo.
 set margin 2.16

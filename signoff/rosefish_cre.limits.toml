@@ -67,3 +67,8 @@ min = 1.0
 [[goal]]
 figure = "bench_wb_latency_cycles"     # ingress acceptance to store write-back, no contention
 max = 7
+
+[[goal]]
+figure = "die_area_um2"                # outline frozen with the RTL: 273.024 x 181.98 um at 53% of the L
+min = 49650
+max = 49700

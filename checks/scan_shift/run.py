@@ -63,7 +63,7 @@ def read_cells(path):
 def cell_models(out_dir, cells):
     libraries = sorted(glob.glob(LIBERTY.format(vt="LVT")) + glob.glob(LIBERTY.format(vt="SLVT")))
     if len(libraries) < 10:
-        raise CheckError(f"only {len(libraries)} SS Liberty files found, run make release first")
+        raise CheckError(f"only {len(libraries)} SS Liberty files found, run make platform first")
     script = "".join(f"read_liberty -ignore_miss_func {library}\n" for library in libraries)
     # The clock gates come from their own models, so any that Yosys builds is dropped.
     script += f"delete ICG*\nwrite_verilog -noattr {out_dir}/cells.v\n"
