@@ -89,7 +89,7 @@ final: eco
 # HAND-OFF VIEWS
 views: final
 	@$(STAGE) views --in flow/views.sh flow/views.tcl flow/lef_l_shape.py $(COMMON) $(BUILD)/6_final.odb $(BUILD)/6_final.gds \
-		--out $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_SS.lib -- \
+		--out $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/manifest.txt -- \
 		bash flow/views.sh
 
 # IR FEED POINTS

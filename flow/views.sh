@@ -1,6 +1,16 @@
 #!/usr/bin/env bash
 set -euo pipefail
+
 for corner in SS TT FF; do
-  VIEW_CORNER=$corner openroad -no_init -exit flow/views.tcl
+  VIEW_CORNER=$corner VIEW_MODE=func openroad -no_init -exit flow/views.tcl
 done
-ls -l "$OUT_DIR/views"
+VIEW_CORNER=SS VIEW_MODE=shift openroad -no_init -exit flow/views.tcl
+
+# MANIFEST
+cd "$OUT_DIR/views"
+for file in rosefish_cre.gds rosefish_cre.lef rosefish_cre_SS.lib rosefish_cre_TT.lib rosefish_cre_FF.lib \
+  rosefish_cre.v rosefish_cre.spef rosefish_cre_func.sdc rosefish_cre_shift.sdc; do
+  [ -s "$file" ] || { echo "views: $file is missing or empty" >&2; exit 1; }
+  printf '%s %s %s\n' "$(stat -c %s "$file")" "$(sha256sum "$file" | cut -d' ' -f1)" "$file"
+done > manifest.txt
+cat manifest.txt

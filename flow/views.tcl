@@ -1,8 +1,9 @@
 source [file dirname [info script]]/common.tcl
 
-# One corner a session: with several loaded, a view takes the slow corner's
-# clock-to-output at the fast one too.
+# One corner and one mode a session: with several corners loaded, a view takes
+# the slow corner's clock-to-output at the fast one too.
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set view_dir $out_dir/views
 file mkdir $view_dir
 
@@ -19,12 +20,62 @@ foreach vt {LVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_db $out_dir/6_final.odb
 read_spef $out_dir/6_final.spef
-
 set ::clock_tree_built 1
+
+# SHIFT MODE SDC
+if {$mode eq "shift"} {
+  read_sdc $constraints_dir/shift.sdc
+  write_sdc -no_timestamp $view_dir/${top}_shift.sdc
+  return
+}
+
+# TIMING MODEL
 set ::timing_model 1
 read_sdc $constraints_dir/func.sdc
 write_timing_model -library_name ${top}_$corner $view_dir/${top}_$corner.lib
 
+# BOUNDARY MARGINS
+# Read with the sign-off SDC, whose ports are driven, so that the slacks are
+# those of the block's own timing at this corner.
+set ::timing_model 0
+read_sdc $constraints_dir/func.sdc
+proc boundary_line {channel group check paths} {
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq ""} {
+    error "no $check path for $group"
+  }
+  puts $channel [format "%-22s %-5s %9.1f  %s -> %s" $group $check [get_property $worst slack] \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+}
+
+# The reset pins have a bounded delay and no hold check.
+set groups [list \
+  ingress_in {setup hold} [list -from [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast}]] \
+  ingress_ready_out {setup hold} [list -to [get_ports s_axis_tready]] \
+  egress_out {setup hold} [list -to [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast}]] \
+  egress_ready_in {setup hold} [list -from [get_ports m_axis_tready]] \
+  ring_in {setup hold} [list -from [get_ports {ring_in_valid ring_in_data[*]}]] \
+  ring_out {setup hold} [list -to [get_ports {ring_out_valid ring_out_data[*]}]] \
+  resets_in {setup} [list -from [get_ports {rst_n ring_rst_n}]] \
+  whole_block {setup hold} {}]
+set channel [open $report_dir/boundary_$corner.txt w]
+puts $channel "corner $corner, mode func, slack in ps"
+foreach {group checks options} $groups {
+  foreach check $checks {
+    set delay [dict get {setup max hold min} $check]
+    boundary_line $channel $group $check [find_timing_paths {*}$options -path_delay $delay -group_path_count 1]
+  }
+}
+close $channel
+puts [read [open $report_dir/boundary_$corner.txt]]
+
+# ABSTRACT, NETLIST, PARASITICS, GDS
 if {$corner eq "SS"} {
   # The notch belongs to the transmit scheduler, so the abstract is cut to the
   # L: its obstructions are clipped and OVERLAP rectangles give the outline.
@@ -36,11 +87,9 @@ if {$corner eq "SS"} {
   set notch_y [expr {[$notch yMin] / double($dbu)}]
   file copy -force $out_dir/abstract_box.lef $view_dir/$top.lef
   puts [exec python3 flow/lef_l_shape.py $view_dir/$top.lef $notch_x $notch_y]
-  set channel [open $out_dir/notch.txt w]
-  puts $channel "$notch_x $notch_y"
-  close $channel
-  set ::timing_model 0
-  read_sdc $constraints_dir/func.sdc
+  set notch_file [open $out_dir/notch.txt w]
+  puts $notch_file "$notch_x $notch_y"
+  close $notch_file
   write_sdc -no_timestamp $view_dir/${top}_func.sdc
   file copy -force $out_dir/6_final.v $view_dir/$top.v
   file copy -force $out_dir/6_final.spef $view_dir/$top.spef
