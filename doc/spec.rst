@@ -1,7 +1,7 @@
 Rosefish-CRE specification
 ==========================
 
-Rosefish-CRE is one of the eight reduction engines of the NIC, which are striped by element address. It adds FP64 vectors from many ranks into exact fixed-point sums held in SRAM, and drains them as correctly rounded FP64 results or as partial sums for the next engine. Because integer addition is associative, a result is bit-identical in any order of arrival. The block runs at 1.1 GHz on ASAP7 with about 50,000 standard-cell instances and eight 256x128 single-port SRAMs.
+Rosefish-CRE is one of the eight reduction engines of the NIC, which are striped by element address. It adds FP64 vectors from many ranks into exact fixed-point sums held in SRAM, and drains them as correctly rounded FP64 results or as partial sums for the next engine. Because integer addition is associative, a result is bit-identical in any order of arrival. The block runs at 1.1 GHz on ASAP7 with about 70,000 standard cells after synthesis (79,000 as routed) and eight 256x128 single-port SRAMs.
 
 What is seen at the ports and registers, cycle by cycle where it matters, is specified in :doc:`interface`. This note gives the design behind it, with the floorplan and clocking, and derives the main sizes and margins.
 
@@ -288,13 +288,31 @@ Utilization (cells and macros over the L) starts at 53% and fixes the outline. T
     H = sqrt(35,350 / 1.23) = 169.5 um,  W = 254.3 um
     notch = 101.7 um x 76.3 um,  bottom strip = 0.55 H = 93.2 um
 
+The plan first estimated about 50,000 instances. The first synthesis with ``LANES`` = 4 gave 61,734 instances (run R01), and the frozen RTL gives 70,078 standard cells. The estimate left out registers that the function needs: the egress FIFO (2,432 flip-flops), the normalizer pipelines (1,307) and the slices' six 128-bit registers (3,072), with the muxes and adders around them. The RTL changes up to the freeze account for the rest of the growth. We keep the function as it is and plan about 70,000 cells, against the limits' ceiling of 100,000.
+
 These outline figures were the pre-synthesis estimate. The frozen RTL synthesizes to 13,744 flip-flops and 10,285 um^2 of cells at scan-flop area (run R04), so the outline at RTL freeze is::
 
     L area = (11,236 + 10,285) / 0.53 = 40,605 um^2
     H = sqrt(40,605 / 1.23) = 181.69 um, snapped to the row grid at 181.98 um,  W = 273.02 um
     notch from x = 163.73 um and y = 99.90 um,  bottom strip = 99.90 um
 
-The L utilization at the floorplan is then 52.9%, and the bottom strip holds the 84 um macros with 15.9 um to spare. flow/floorplan.tcl computes the outline from the synthesized netlist and prints this derivation.
+The L utilization at the floorplan is then 52.9%, and the bottom strip holds the 84 um macros with 15.9 um to spare. The outline was frozen at these figures with the RTL, because the NIC top reserves the die, the notch and the pins. flow/floorplan.tcl sets them as fixed numbers and prints the L utilization that the current netlist gives at the frozen outline, so an ECO or a tool update moves the utilization and never the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frozen figure
+     - Value
+   * - Die (bounding box of the L)
+     - 273.024 um x 181.980 um, 49,684.9 um^2
+   * - Core
+     - 2.16 um inside the die on every side
+   * - Notch (neighbouring block)
+     - from (163.728, 99.900) to (273.024, 181.980) um, 109.296 um x 82.080 um
+   * - L area
+     - 40,713.9 um^2
+   * - L utilization, frozen netlist
+     - 52.86%
 
 The macros stand in one row along the bottom strip, which must hold the 84 um macro height plus a 2 um core margin and a 2 um halo. From 0.55 H >= 88 um, H must be at least 160 um. The estimate leaves 5.2 um to spare. Three lanes would not fit. Six macros (8,427 um^2) and about 6,000 um^2 of cells give H of about 149 um and a bottom strip of 82 um, below the macro height alone. ``LANES`` stays 4 unless a three-lane floorplan is drawn and reviewed first.
 
@@ -464,5 +482,5 @@ Targets
      - signals and supply pins up to M7
      - signoff ``routing``, own check
    * - Size
-     - about 50,000 instances planned (estimate), 100,000 ceiling in the limits
+     - about 70,000 standard cells planned from the first synthesis, 100,000 ceiling in the limits
      - signoff ``size``

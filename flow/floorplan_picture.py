@@ -42,11 +42,11 @@ macro_names = re.compile(r"^u_slice_(\d+)\W+u_bank_([ab])\W")
 
 # Ports by interface, with their short labels
 port_groups = [
-    ("ingress (s_axis)", re.compile(r"^s_axis_")),
-    ("clk, rst_n", re.compile(r"^(clk|rst_n)$")),
-    ("ring", re.compile(r"^ring_")),
-    ("scan", re.compile(r"^scan_")),
-    ("egress (m_axis)", re.compile(r"^m_axis_")),
+    (("ingress", "s_axis_*"), re.compile(r"^s_axis_")),
+    (("clk", "rst_n"), re.compile(r"^(clk|rst_n)$")),
+    (("ring", "ring_*"), re.compile(r"^ring_")),
+    (("scan", "scan_*"), re.compile(r"^scan_")),
+    (("egress", "m_axis_*"), re.compile(r"^m_axis_")),
 ]
 
 
@@ -148,21 +148,23 @@ for index, (name, master, box, pins) in enumerate(cells):
 # An unnamed cell takes the unit that most of its labelled neighbours have,
 # round by round until no cell changes. Clock pins and nets of more than 24
 # pins are left out, because resets, scan enable and clocks join every unit.
-# Glue never spreads, so that the port buffers do not claim the logic behind
-# them.
+# A register listens only to its D input, because a unit's output registers
+# are named after the top-level wire and feed the next unit. Glue never
+# spreads, so that the port buffers do not claim the logic behind them.
 net_cells = collections.defaultdict(list)
 for index, (name, master, box, pins) in enumerate(cells):
     for pin, output, net in pins:
         if pin != "CLK":
-            net_cells[net].append(index)
+            net_cells[net].append((index, pin))
+registers = {index for index, cell in enumerate(cells) if any(pin == "CLK" for pin, _, _ in cell[3])}
 neighbours = collections.defaultdict(list)
 for net, members in net_cells.items():
     if len(members) > 24:
         continue
-    for first in members:
-        for second in members:
-            if first != second:
-                neighbours[first].append(second)
+    for first, pin in members:
+        if first in registers and pin != "D":
+            continue
+        neighbours[first].extend(second for second, _ in members if second != first)
 
 unlabelled = {index for index, cell in enumerate(cells) if index not in labels and not cell[1].startswith("fakeram")}
 while True:
@@ -176,21 +178,17 @@ while True:
     labels.update(assigned)
     unlabelled -= assigned.keys()
 
-# What is left is reached only through the resets, scan enable and the scan
-# ports: buffer trees and hold chains of the top level, so glue.
+# What is left hangs only on the wide nets or the scan ports: the reset and
+# scan-enable buffer trees and the hold chains behind scan_in, which are glue.
 port_nets = {name for name, _ in ports}
-cell_nets = collections.defaultdict(list)
-for index in unlabelled:
-    for _, _, net in cells[index][3]:
-        cell_nets[index].append(net)
 glue = [index for index in unlabelled
-        if any(net in port_nets or any(labels.get(other) == "other" for other in net_cells[net]) for net in cell_nets[index])]
+        if any(net in port_nets or len(net_cells[net]) > 24 for _, _, net in cells[index][3])]
 while glue:
     for index in glue:
         labels[index] = "other"
         unlabelled.discard(index)
     glue = [index for index in unlabelled
-            if any(labels.get(other) == "other" for net in cell_nets[index] for other in net_cells[net])]
+            if any(labels.get(other) == "other" for _, _, net in cells[index][3] for other, _ in net_cells[net])]
 
 # COUNTS
 count = collections.Counter()
@@ -225,15 +223,15 @@ for name, box in ports:
     elif box.top >= die.top:
         edge = "top"
     elif box.right == notch.left and box.bottom >= notch.bottom:
-        edge = "notch"
+        edge = "notch side"
     elif box.top == notch.bottom and box.left >= notch.left:
-        edge = "notch bottom"
+        edge = "notch floor"
     else:
         fail(f"port {name} is on no edge")
     edges[(group, edge)].append(box)
 for label, _ in port_groups:
     if not any(group == label for group, _ in edges):
-        fail(f"no ports of {label}")
+        fail(f"no ports of {label[0]}")
 
 # BINS
 # Cells are gathered into 2 um bins, and each bin is drawn in the colour of
@@ -248,7 +246,7 @@ for index, (name, master, box, pins) in enumerate(cells):
     bin_area[(center.x // bin_size, center.y // bin_size)][labels.get(index, "other")] += box.area()
 regions = {unit: db.Region() for unit in unit_names}
 for (column, row), share in bin_area.items():
-    if sum(share.values()) < 0.25 * bin_size * bin_size:
+    if sum(share.values()) < 0.1 * bin_size * bin_size:
         continue
     unit = share.most_common(1)[0][0]
     regions[unit].insert(db.Box(column * bin_size, row * bin_size, (column + 1) * bin_size, (row + 1) * bin_size))
@@ -256,83 +254,91 @@ for unit in unit_names:
     regions[unit] = regions[unit].merged() & outline
 
 # DRAWING
+# Shapes are drawn in um. The view marks every text origin with a dot in the
+# frame colour of its layer, so a text layer's frame takes the colour beneath
+# the origin and all texts take one colour of their own.
 layout = db.Layout()
 layout.dbu = 1.0 / dbu
 top = layout.create_cell("FLOORPLAN")
 styles = []
 
 
-def layer(colour, frame=None, pattern=0, width=1):
+def layer(fill, frame=None, pattern=0):
     index = layout.layer(len(styles) + 1, 0)
-    styles.append((index, colour, colour if frame is None else frame, pattern, width))
+    styles.append((index, fill, fill if frame is None else frame, pattern))
     return top.shapes(index)
 
 
-text_font = db.TextGenerator.default_generator()
+def text(shapes, string, x, y, halign=db.Text.HAlignCenter, rotate=False):
+    label = db.DText(string, db.DTrans(db.DTrans.R90 if rotate else db.DTrans.R0, db.DVector(x, y)))
+    label.size = 4.0
+    label.font = 2
+    label.halign = halign
+    label.valign = db.Text.VAlignCenter
+    shapes.insert(label)
 
 
-def text(shapes, string, x, y, height, align="center", rotate=False):
-    region = text_font.text(string, layout.dbu, height / 0.7)
-    box = region.bbox()
-    if rotate:
-        region.transform(db.Trans(db.Trans.R90))
-        box = region.bbox()
-    dx = {"left": -box.left, "center": -box.center().x, "right": -box.right}[align]
-    shapes.insert(region.moved(round(x * dbu) + dx, round(y * dbu) - box.center().y))
-
-
-um = float(dbu)
-core_shapes = layer(0xf2f2f2, frame=0x000000, width=2)
-core_shapes.insert(outline)
-notch_shapes = layer(0xffffff, frame=0x808080, pattern=5)
-notch_shapes.insert(notch)
+die_box = die.to_dtype(layout.dbu)
+notch_box = notch.to_dtype(layout.dbu)
+layer(0xf2f2f2, frame=0x000000).insert(outline)
+layer(0xd0d0d0, frame=0x909090, pattern=-1).insert(notch)
 for unit, _, colour in units:
     layer(colour).insert(regions[unit])
-macro_shapes = layer(0x4a5560, frame=0x2a3540)
-macro_text = layer(0xffffff)
+
+macro_shapes = layer(0xdde3ea, frame=0x3a4550)
+macro_text = layer(0xdde3ea)
 for slice_number, bank, box in macros:
     macro_shapes.insert(box)
-    center = box.center()
-    text(macro_text, f"slice {slice_number} bank {bank}", center.x / um, center.y / um, 4.0, rotate=True)
+    center = box.to_dtype(layout.dbu).center()
+    text(macro_text, f"slice {slice_number} bank {bank}", center.x, center.y, rotate=True)
 
+notch_x = (notch_box.left + 30.0 + notch_box.right) / 2
+notch_y = notch_box.center().y
+layer(0xffffff).insert(db.DBox(notch_x - 34.0, notch_y - 10.0, notch_x + 34.0, notch_y + 10.0))
+notch_text = layer(0xffffff)
+text(notch_text, "Notch", notch_x, notch_y + 6.0)
+text(notch_text, "transmit scheduler", notch_x, notch_y)
+text(notch_text, "(neighbouring block)", notch_x, notch_y - 6.0)
+
+# PIN MARKS
+# A bar just outside the outline covers the pins of each interface, with its
+# name and port pattern beside it.
 pin_shapes = layer(0x202020)
-pin_text = layer(0x202020)
-notch_text = layer(0x606060)
+pin_text = layer(0xffffff)
 for (group, edge), boxes in edges.items():
     span = db.Box()
     for box in boxes:
         span += box
-    if edge in ("left", "right", "notch"):
+    span = span.to_dtype(layout.dbu)
+    center = span.center()
+    span = span.enlarged(max(0.0, 1.5 - span.width() / 2), max(0.0, 1.5 - span.height() / 2))
+    if edge in ("left", "right", "notch side"):
+        side = -1.0 if edge == "left" else 1.0
         x = span.left if edge == "left" else span.right
-        side = -1 if edge == "left" else 1
-        bar = db.Box(x + side * 0.5 * dbu, span.bottom, x + side * 2.0 * dbu, span.top)
-        pin_shapes.insert(bar)
-        label_x = (x / um) + side * 4.5
-        text(pin_text, group, label_x, span.center().y / um, 4.0, rotate=True)
+        pin_shapes.insert(db.DBox(x + side * 0.5, span.bottom, x + side * 2.0, span.top))
+        halign = db.Text.HAlignRight if edge == "left" else db.Text.HAlignLeft
+        text(pin_text, group[0], x + side * 3.5, center.y + 2.6, halign)
+        text(pin_text, group[1], x + side * 3.5, center.y - 2.6, halign)
     else:
+        side = -1.0 if edge == "bottom" else 1.0
         y = span.bottom if edge == "bottom" else span.top
-        side = -1 if edge == "bottom" else 1
-        bar = db.Box(span.left, y + side * 0.5 * dbu, span.right, y + side * 2.0 * dbu)
-        pin_shapes.insert(bar)
-        text(pin_text, group, span.center().x / um, y / um + side * 6.0, 4.0)
-notch_center = notch.center()
-text(notch_text, "notch: transmit scheduler", notch_center.x / um + 5.0, notch_center.y / um + 3.5, 4.0)
-text(notch_text, "(neighbouring block)", notch_center.x / um + 5.0, notch_center.y / um - 3.5, 4.0)
+        pin_shapes.insert(db.DBox(span.left, y + side * 0.5, span.right, y + side * 2.0))
+        text(pin_text, group[0], center.x, y + side * 5.5)
+        text(pin_text, group[1], center.x, y + side * 10.7)
 
 # LEGEND
-legend_text = layer(0x202020)
-legend_top = die.bottom / um - 16.0
-entries = [(label, colour) for _, label, colour in units] + [("SRAM 256x128", 0x4a5560)]
+entries = [(label, colour) for _, label, colour in units] + [("SRAM 256x128", 0xdde3ea)]
 rows = (len(entries) + 1) // 2
+legend_top = die_box.bottom - 22.0
 for number, (label, colour) in enumerate(entries):
-    x = die.left / um + 4.0 + (number // rows) * 140.0
-    y = legend_top - (number % rows) * 8.0
-    layer(colour, frame=0x404040).insert(db.Box(round(x * dbu), round((y - 2.5) * dbu), round((x + 5.0) * dbu), round((y + 2.5) * dbu)))
-    text(legend_text, label, x + 8.0, y, 4.0, align="left")
-scale_x = die.right / um - 54.0
-scale_y = legend_top - (rows - 1) * 8.0
-pin_shapes.insert(db.Box(round(scale_x * dbu), round((scale_y - 0.6) * dbu), round((scale_x + 50.0) * dbu), round((scale_y + 0.6) * dbu)))
-text(legend_text, "50 um", scale_x + 25.0, scale_y + 5.0, 4.0)
+    x = die_box.left + (number // rows) * 110.0
+    y = legend_top - (number % rows) * 7.0
+    layer(colour, frame=0x202020).insert(db.DBox(x, y - 2.2, x + 4.4, y + 2.2))
+    text(pin_text, label, x + 7.0, y, db.Text.HAlignLeft)
+
+scale_y = legend_top - (rows - 1) * 7.0
+pin_shapes.insert(db.DBox(die_box.right - 50.0, scale_y - 0.5, die_box.right, scale_y + 0.5))
+text(pin_text, "50 um", die_box.right - 25.0, scale_y + 4.0)
 
 # IMAGE
 view = lay.LayoutView()
@@ -340,24 +346,31 @@ view_index = view.create_layout(True)
 view.cellview(view_index).layout().assign(layout)
 view.cellview(view_index).cell_name = "FLOORPLAN"
 view.clear_layers()
-for index, fill, frame, pattern, width in styles:
+
+# The stock hatches fade at three times oversampling, so the notch gets a
+# coarse one of its own.
+hatch = view.add_stipple("notch", [sum(1 << column for column in range(32) if (column + row) % 24 < 3) for row in range(32)], 32)
+for index, fill, frame, pattern in styles:
     properties = lay.LayerPropertiesNode()
     properties.source_layer_index = index
     properties.source_cellview = view_index
     properties.fill_color = fill
     properties.frame_color = frame
-    properties.dither_pattern = pattern
-    properties.width = width
+    properties.dither_pattern = hatch if pattern < 0 else pattern
     view.insert_layer(view.end_layers(), properties)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-font", "2")
+view.set_config("text-color", "#202020")
 view.max_hier()
 
-extent = top.bbox().enlarged(round(3 * dbu), round(3 * dbu))
+# The frame is fixed rather than fitted, because the view does not count
+# text extents in the cell's box.
+frame = db.DBox(die_box.left - 36.0, legend_top - (rows - 1) * 7.0 - 5.0, die_box.right + 4.0, die_box.top + 4.0)
 width = 900
-height = round(width * extent.height() / extent.width())
+height = round(width * frame.height() / frame.width())
 os.makedirs(os.path.dirname(os.path.abspath(arguments.picture)), exist_ok=True)
 partial = arguments.picture + ".partial"
-view.save_image_with_options(partial, width, height, 0, 3, 0, db.DBox(extent.left / um, extent.bottom / um, extent.right / um, extent.top / um), False)
+view.save_image_with_options(partial, width, height, 2, 3, 0, frame, False)
 os.replace(partial, arguments.picture)
 print(f"PICTURE {arguments.picture}: {width} x {height} px, {os.path.getsize(arguments.picture) // 1024} kB")

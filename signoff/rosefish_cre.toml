@@ -63,3 +63,18 @@ scheme = "qualified"
 from = ["u_ring_node.committed"]
 to = ["u_ingress.gen_window[*].entry"]
 reason = "the committed window table is held stable while the request is high, and the core copies it only on the rising edge of the synchronized request"
+
+# PLANTED FAULTS
+[[fault]]
+name = "reset_egress_valid"
+patch = "tests/cases/faults/reset_egress_valid.patch"
+command = "make check-reset"
+says = "RESET XCHECK FAIL unknown control outputs"
+
+[[fault]]
+name = "scan_chain_link"
+build = "python3 tests/cases/scan_faults/make_fault.py build/rosefish_cre/6_final.v build/rosefish_cre/scan_chains.txt build/rosefish_cre/6_final.v link"
+command = "make check-scan"
+says = "scan shift: 8 passed, 1 failed"
+release = true
+needs = ["build/rosefish_cre/6_final.v", "build/rosefish_cre/scan_chains.txt", "build/platform/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*"]

@@ -36,7 +36,11 @@ def scan_input(text, name):
     return start + match.start(1), start + match.end(1)
 
 
-def main(netlist, record, faulty):
+# With "link" as the fourth argument, only chain 3 is shortened: one broken
+# link, which a whole sign-off run plants in a copy of the final netlist.
+def main(netlist, record, faulty, kind="all"):
+    if kind not in ("all", "link"):
+        sys.exit(f"unknown fault kind {kind}")
     text = pathlib.Path(netlist).read_text()
     chains = read_chains(record)
     edits = []
@@ -45,18 +49,20 @@ def main(netlist, record, faulty):
     middle = len(flops) // 2
     skipped = scan_input(text, flops[middle - 1])
     edits.append((scan_input(text, flops[middle]), text[skipped[0]:skipped[1]]))
+    message = f"chain {SHORTENED} shortened at {flops[middle]}"
 
-    first, second = (chains[index][len(chains[index]) // 2] for index in SWAPPED)
-    first_span, second_span = scan_input(text, first), scan_input(text, second)
-    edits.append((first_span, text[second_span[0]:second_span[1]]))
-    edits.append((second_span, text[first_span[0]:first_span[1]]))
+    if kind == "all":
+        first, second = (chains[index][len(chains[index]) // 2] for index in SWAPPED)
+        first_span, second_span = scan_input(text, first), scan_input(text, second)
+        edits.append((first_span, text[second_span[0]:second_span[1]]))
+        edits.append((second_span, text[first_span[0]:first_span[1]]))
+        message += f", chains {SWAPPED[0]} and {SWAPPED[1]} swapped at {first} and {second}"
 
     for (start, end), net in sorted(edits, reverse=True):
         text = text[:start] + net + text[end:]
     pathlib.Path(faulty).parent.mkdir(parents=True, exist_ok=True)
     pathlib.Path(faulty).write_text(text)
-    print(f"chain {SHORTENED} shortened at {flops[middle]}, chains {SWAPPED[0]} and {SWAPPED[1]} swapped at "
-          f"{first} and {second}")
+    print(message)
 
 
 if __name__ == "__main__":
