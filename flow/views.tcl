@@ -91,6 +91,30 @@ if {$corner eq "SS"} {
   puts $notch_file "$notch_x $notch_y"
   close $notch_file
   write_sdc -no_timestamp $view_dir/${top}_func.sdc
+
+  # PIN EDGES
+  # One line a port group, with its span along the edge, for the integration
+  # notes.
+  set groups {}
+  foreach term [$block getBTerms] {
+    regsub {\[\d+\]$} [$term getName] {[*]} group
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        dict lappend groups $group [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [[$box getTechLayer] getName]]
+      }
+    }
+  }
+  set pin_file [open $report_dir/pins.txt w]
+  puts $pin_file "group, shapes, x span, y span (shape centres, um), layers"
+  foreach group [lsort -dictionary [dict keys $groups]] {
+    set shapes [dict get $groups $group]
+    set xs [lsort -real [lmap shape $shapes {lindex $shape 0}]]
+    set ys [lsort -real [lmap shape $shapes {lindex $shape 1}]]
+    puts $pin_file [format "%-18s %4d  x %8.3f %8.3f  y %8.3f %8.3f  %s" $group [llength $shapes] \
+      [lindex $xs 0] [lindex $xs end] [lindex $ys 0] [lindex $ys end] [lsort -unique [lmap shape $shapes {lindex $shape 2}]]]
+  }
+  close $pin_file
   file copy -force $out_dir/6_final.v $view_dir/$top.v
   file copy -force $out_dir/6_final.spef $view_dir/$top.spef
   file copy -force $out_dir/6_final.gds $view_dir/$top.gds
