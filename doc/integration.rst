@@ -85,47 +85,265 @@ A write to ``COMMIT`` reaches the core some cycles later. The controller reads `
 Floorplan and abstract
 ----------------------
 
-The outline is a bounding box W by H with W = 1.5 H. Its upper-right corner, 0.4 W wide and 0.45 H tall, is the notch. It is not part of the block, and the transmit scheduler is placed there. The block's cells and wires stay in the L, which is the bottom strip (full width, 0.55 H tall) and the left column (0.6 W wide, full height). The size is set by utilization from the first synthesis and frozen at RTL freeze, and runs/ records it. Before synthesis it was estimated at about 254 um by 170 um.
+The outline is a bounding box W by H with W = 1.5 H. Its upper-right corner, 0.4 W wide and 0.45 H tall, is the notch. It is not part of the block, and the transmit scheduler is placed there. The block's cells and wires stay in the L, which is the bottom strip (full width, 0.55 H tall) and the left column (0.6 W wide, full height). The outline was frozen with the RTL, and the flow sets it as fixed figures, so that later netlist changes move only the utilization. Its derivation is in :doc:`spec`.
 
-- Ingress pins on the left edge, with ``clk`` and ``rst_n`` below them.
-- Egress pins on the notch's vertical edge, the edge that faces the transmit scheduler.
-- Ring pins at the bottom, at the left end, and scan pins at the bottom to their right.
-- Pins on the left and notch edges on M4, pins on the bottom edge on M5.
-- Signals route on M1 to M7 inside the L. M8 and M9 are the chip's, over the block too.
-- Supply pins are the block's M7 straps, VDD and VSS.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-Nothing of the block is drawn in the notch on any layer, so the NIC top may use all of it.
+   * - Figure
+     - Value
+   * - Die, the bounding box of the L
+     - (0, 0) to (273.024, 181.980) um, 49,684.9 um^2
+   * - Notch corner
+     - (163.728, 99.900) um; the notch runs from there to the die's upper-right corner
+   * - L area
+     - 40,713.9 um^2
+   * - Core
+     - 2.16 um inside the die on every side
+   * - SRAMs
+     - eight, in one row from x = 64.53 um at y = 2.16 um, 84 um tall
+
+The pins are placed by the floorplan stage. The views stage writes the table below (reports/pins.txt), as shape centres in um. Pins on the left and notch edges are on M4, pins on the bottom edge on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 32
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span along the edge
+   * - ``clk``, ``rst_n``
+     - left, x = 0
+     - M4
+     - y = 90.780 and 90.876
+   * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``, ``s_axis_tuser``
+     - left, x = 0
+     - M4
+     - y = 105.756 to 108.060
+   * - ``s_axis_tdata``
+     - left, x = 0
+     - M4
+     - y = 108.156 to 120.348
+   * - ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
+     - notch, x = 163.628
+     - M4
+     - y = 103.932 to 115.932
+   * - ``m_axis_tdata``
+     - notch, x = 163.628
+     - M4
+     - y = 116.412 to 177.372
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``
+     - bottom, y = 0
+     - M5
+     - x = 32.892 to 37.692
+   * - ``ring_out_*``
+     - bottom, y = 0
+     - M5
+     - x = 37.788 to 42.396
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - bottom, y = 0
+     - M5
+     - x = 60.924 to 62.652
+
+Signals route on M1 to M7 inside the L. M8 and M9 are the chip's, over the block too. Nothing of the block is drawn in the notch on any layer, so the NIC top may use all of it.
 
 Power and IR drop
 -----------------
+
+The supply pins are the block's vertical M7 straps, 25 for VDD at x = 5.056 + 10.8k um and 25 for VSS at x = 4.160 + 10.8k um (k = 0 to 24). Those left of the notch run the full height of the core, and those under the notch end below it.
 
 The chip's M8 straps run horizontally across the block at a 40 um pitch per rail, with VDD and VSS offset by 20 um. The feed points of the block are the crossings of the chip's M8 straps with the block's M7 straps of the same net, and the NIC top connects its M8 straps to the block's M7 straps at each such crossing. For the block's own analysis the M8 VDD straps lie at y = 20 + 40k um and the VSS straps at y = 40 + 40k um above the block's lower edge (k = 0, 1, ...). The NIC top places its M8 straps on that grid.
 
 The block's static drop limit is 2% per rail (12.6 mV at 0.63 V), measured from those feed points with the feed points held at the supply. The drop in the chip's M8 and M9 grid, up to the feed points, adds to it at the NIC top. The IR budget is therefore split between the levels, and the NIC top must keep its share for the grid above the block. The analysis takes each SRAM at 3 mW at full rate, and the cells at the power of the workload run at SS.
 
-Hand-off views
---------------
+Hand-off
+--------
 
-``make`` builds the views from the final database under ``build/``. None of them is kept in the repository.
+Views
+~~~~~
+
+``make views`` builds the views from a clean checkout into ``build/rosefish_cre/views/``. It runs every stage first (``make platform`` copies the kit's platform under ``build/``, then synthesis to the final database), so on a new checkout it takes about four hours on 15 cores. None of the views is kept in the repository. The stage ends with ``manifest.txt``, which lists each view with its size and SHA-256, and the run record of a release quotes it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 24 36 40
 
-   * - View
-     - Contents
-   * - GDS
+   * - File
+     - Use at the NIC top
+     - Corner and mode
+   * - ``rosefish_cre.gds``
+     - layout for the chip's GDS merge
      - final layout
-   * - LEF
-     - abstract of the L, with pins and obstructions
-   * - Liberty
-     - timing model at each signed-off corner (SS, FF)
-   * - Netlist
-     - final Verilog netlist
-   * - SPEF
-     - parasitics extracted from the final layout, per corner
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+   * - ``rosefish_cre.lef``
+     - placement and routing abstract, cut to the L
+     - outline at every corner
+   * - ``rosefish_cre_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models for the top's STA
+     - SS, TT and FF, ``func`` mode, each written in a session with only that corner loaded
+   * - ``rosefish_cre.v``
+     - final netlist, for flat timing and gate-level simulation
+     - every corner
+   * - ``rosefish_cre.spef``
+     - parasitics extracted from the final layout, for flat timing
+     - one extraction, which sign-off reads at every corner
+   * - ``rosefish_cre_func.sdc``, ``rosefish_cre_shift.sdc``
+     - the block's constraints of each mode, as read back by OpenSTA
+     - ``func`` and ``shift``
+
+The timing models are written with the ports undriven, so that the top counts its own drivers. A model written with the clock port driven would count that driver into every arc. The views stage also writes ``reports/boundary_SS.txt``, ``_TT.txt`` and ``_FF.txt`` (the margins below) and ``reports/pins.txt`` (the pin table above).
+
+Clock and reset
+~~~~~~~~~~~~~~~
+
+The requirements are those of `Clocks and resets`_. The NIC top balances its clock tree against the block's own insertion delay. Sign-off read the mean clock arrival at the port registers below (run R06), and the registers at ports lie within 45 ps of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 338 ps
+     - 258 ps
+     - 214 ps
+   * - ``ring_clk``
+     - 172 ps
+     - 127 ps
+     - 102 ps
+
+Boundary margins
+~~~~~~~~~~~~~~~~
+
+The table gives the worst slack of each port group in ``func`` mode, with the budgets of `Ports and budgets`_ and the port environment stated there (run R06, views stage, one corner loaded at a time). The whole block's worst paths are listed for comparison. They are the same paths and figures that sign-off reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Port group
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``s_axis_*`` inputs
+     - 46.0 ps
+     - 173.7 ps
+     - 246.6 ps
+     - 43.9 ps
+     - 26.3 ps
+     - 18.1 ps
+   * - ``s_axis_tready``
+     - 299.2 ps
+     - 360.9 ps
+     - 393.0 ps
+     - 118.4 ps
+     - 78.2 ps
+     - 53.9 ps
+   * - ``m_axis_*`` outputs
+     - 119.8 ps
+     - 215.1 ps
+     - 264.7 ps
+     - 79.8 ps
+     - 53.6 ps
+     - 36.6 ps
+   * - ``m_axis_tready``
+     - 63.5 ps
+     - 188.2 ps
+     - 254.3 ps
+     - 51.9 ps
+     - 33.5 ps
+     - 26.0 ps
+   * - ``ring_in_*``
+     - 4,795.8 ps
+     - 4,991.9 ps
+     - 5,095.3 ps
+     - 31.4 ps
+     - 19.9 ps
+     - 11.0 ps
+   * - ``ring_out_*``
+     - 5,325.5 ps
+     - 5,368.9 ps
+     - 5,393.8 ps
+     - 100.7 ps
+     - 68.9 ps
+     - 50.8 ps
+   * - ``rst_n``, ``ring_rst_n``
+     - 855.2 ps
+     - 870.6 ps
+     - 878.5 ps
+     - no check
+     - no check
+     - no check
+   * - whole block
+     - 8.5 ps
+     - 173.7 ps
+     - 246.6 ps
+     - 18.5 ps
+     - 10.1 ps
+     - 1.6 ps
+
+- The worst setup path is internal, ``read_address[0]`` to ``u_flags.read_flags[5]`` at SS (+8.5 ps).
+- The worst hold path is internal, ``u_ingress.u_convert_0.gen_lane[2].field[4]`` to ``u_slice_2.contribution_reg[4]`` at FF (+1.6 ps).
+- At the AXI inputs, the worst setup is ``s_axis_tuser[17]`` into ``u_ingress.entries[5]`` at SS (+46.0 ps), so the NIC top may take up to 46 ps more than its 360 ps budget there, and no more. The worst input hold is ``ring_in_data[40]`` into ``ring_out_data[41]`` at FF (+11.0 ps).
+- At the outputs, the worst setup is ``m_axis_tvalid`` at SS (+119.8 ps), from the core reset synchronizer, and the worst hold is ``m_axis_tdata[39]`` at FF (+36.6 ps).
+
+The margins hold for the stated driver and load only. Flat timing at the top can read hold inside the block a few ps worse than the block alone, so the small hold margins need a check there. No such run was made here.
+
+IR drop
+~~~~~~~
+
+Run R06 read 1.53% on VDD and 1.69% on VSS against the block's limit of 2%, from the feed points of `Power and IR drop`_ held at the supply (estimates, because each SRAM is taken at the assumed 3 mW). The drop in the chip's own M8 and M9 grid adds to this at the NIC top, so the top's grid budget must leave room for up to 2% inside the block.
+
+Scan
+~~~~
+
+Scan is inserted by the flow. Every flip-flop is swapped for its scan twin after the floorplan and stitched by location after global placement. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ring_clk``. Every ASAP7 scan flop has only an inverting output, so each stage inverts. The port buffers do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Length
+     - Output polarity
+   * - 0, 2, 4, 6
+     - ``scan_in[n]``, ``scan_out[n]``
+     - ``clk``
+     - 1,660
+     - as shifted in
+   * - 1, 3, 5, 7
+     - ``scan_in[n]``, ``scan_out[n]``
+     - ``clk``
+     - 1,659
+     - inverted
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``
+     - 468
+     - as shifted in
+
+``scan_en`` high selects shift. The ``shift`` SDC runs both clocks at 10 ns with ``scan_en`` held high by case analysis, and budgets 4 ns on every port. The chain order, flop by flop, is ``build/rosefish_cre/scan_chains.txt``. The project's scan shift check (``make check-scan``) simulates a shift through every chain of the final netlist.
+
+Estimates and what was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAM has a typical timing view only. Sign-off times it at every corner from that view with a 10% derate, so every path through an SRAM, and the boundary margins that involve one, are estimates.
+- The IR analysis takes each SRAM at an assumed 3 mW at full rate, so the IR figures are estimates.
+- The power figure (72.6 mW on the ``workload`` run) uses the typical SRAM view and is an estimate.
+- Sign-off's DRC deck runs on the windows that sign-off samples (107 of 532 in R05 and R06). The other windows were not checked.
+- The kit has no antenna rules, so no antenna check had anything to judge.
+- The timing models were read back into OpenSTA by the views stage only. No top-level timing run with them was made here.
+- The deadlock of two engines that drain to each other cannot be shown by the block alone (see `Drains`_).
+
+Floorplan check of the abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The abstract LEF must give the L and must not claim the notch.
 
@@ -136,4 +354,4 @@ The abstract LEF must give the L and must not claim the notch.
 
 The kit's technology LEF has its OVERLAP layer commented out. The views stage defines the layer in its run-time copy of the technology LEF, and the NIC top's technology LEF must define it as well (``LAYER OVERLAP``, ``TYPE OVERLAP``).
 
-The views stage must check the abstract by placing it in a small test database beside a dummy block that fills the notch. The placement must pass with no overlap and no obstruction in the notch, and the same dummy moved one site into the L must be reported as an overlap.
+The notch check (``make check-lef``) places a dummy of the notch's size in the notch beside the abstract and fails on any shape of the abstract there, on an OVERLAP area other than the L's, or when the same dummy moved one site into the L does not overlap the outline. It fails on the bounding-box abstract, as it should (``make check-lef-fault``).

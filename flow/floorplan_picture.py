@@ -10,7 +10,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 # UNITS
-# Legend order. The key is the unit name used in the printed counts.
+# Key, legend label and colour, in legend order
 units = [
     ("ingress", "Ingress and converters", 0xe69f00),
     ("arbiter", "Arbiter and flags", 0x56b4e9),
@@ -21,6 +21,7 @@ units = [
     ("other", "Other (clock tree, taps, glue)", 0xa8a8a8),
 ]
 unit_names = [name for name, _, _ in units]
+macro_colour = 0xdde3ea
 
 # The netlist is flat. Registers and the cells that drive named wires keep
 # their hierarchical names, and the normalizers sit inside the egress.
@@ -36,11 +37,12 @@ prefixes = [
     ("u_core_reset.", "other"),
     ("u_ring_reset.", "other"),
 ]
+hierarchical_name = re.compile(r"^u_\w+\.")
 glue_names = re.compile(r"^(clkbuf_|clkload|delaybuf_|input\d|output\d|scan_in_buffer_|scan_out_buffer_|sram_clock_buffer_)")
 clock_nets = re.compile(r"^(clknet_|delaynet_)")
 macro_names = re.compile(r"^u_slice_(\d+)\W+u_bank_([ab])\W")
 
-# Ports by interface, with their short labels
+# Pin groups and their labels
 port_groups = [
     (("ingress", "s_axis_*"), re.compile(r"^s_axis_")),
     (("clk", "rst_n"), re.compile(r"^(clk|rst_n)$")),
@@ -100,11 +102,15 @@ for words in lines:
     elif words[0] == "port":
         ports.append((words[1], db.Box(*[int(value) for value in words[2:6]])))
     elif words[0] == "inst":
+        if words[3] in ("NONE", "UNPLACED"):
+            fail(f"cell {words[1]} is not placed")
         pins = []
-        for pin in words[7:]:
+        for pin in words[8:]:
             match = re.match(r"([^<>]+)([<>])(.*)$", pin)
             pins.append((match.group(1), match.group(2) == ">", match.group(3)))
-        cells.append((words[1], words[2], db.Box(*[int(value) for value in words[3:7]]), pins))
+        cells.append((words[1], words[2], db.Box(*[int(value) for value in words[4:8]]), pins))
+if die is None or not cells:
+    fail("the database holds no cells")
 
 # NOTCH
 # The die is a rectangle. The notch is the placement blockage in its
@@ -127,6 +133,10 @@ if not macros:
     fail("no SRAM macros in the database")
 
 # NAMED CELLS
+# A register's output net may carry the name of the wire that receives it in
+# the next unit, so only logic cells are labelled by the net they drive. A
+# hierarchical name outside the table stays unassigned.
+registers = {index for index, cell in enumerate(cells) if any(pin == "CLK" for pin, _, _ in cell[3])}
 labels = {}
 for index, (name, master, box, pins) in enumerate(cells):
     if master.startswith("fakeram"):
@@ -136,7 +146,9 @@ for index, (name, master, box, pins) in enumerate(cells):
         labels[index] = "other"
         continue
     unit = unit_of(name)
-    if unit is None:
+    if unit is None and hierarchical_name.match(name):
+        unit = "unassigned"
+    if unit is None and index not in registers:
         for net in outputs:
             unit = unit_of(net)
             if unit:
@@ -148,15 +160,14 @@ for index, (name, master, box, pins) in enumerate(cells):
 # An unnamed cell takes the unit that most of its labelled neighbours have,
 # round by round until no cell changes. Clock pins and nets of more than 24
 # pins are left out, because resets, scan enable and clocks join every unit.
-# A register listens only to its D input, because a unit's output registers
-# are named after the top-level wire and feed the next unit. Glue never
+# A register listens only to its D input, because the output registers of a
+# unit are named after the top-level wire and feed the next unit. Glue never
 # spreads, so that the port buffers do not claim the logic behind them.
 net_cells = collections.defaultdict(list)
 for index, (name, master, box, pins) in enumerate(cells):
     for pin, output, net in pins:
         if pin != "CLK":
             net_cells[net].append((index, pin))
-registers = {index for index, cell in enumerate(cells) if any(pin == "CLK" for pin, _, _ in cell[3])}
 neighbours = collections.defaultdict(list)
 for net, members in net_cells.items():
     if len(members) > 24:
@@ -170,7 +181,8 @@ unlabelled = {index for index, cell in enumerate(cells) if index not in labels a
 while True:
     assigned = {}
     for index in unlabelled:
-        votes = collections.Counter(labels[other] for other in neighbours[index] if labels.get(other, "other") != "other")
+        votes = collections.Counter(labels[other] for other in neighbours[index]
+                                    if labels.get(other, "other") not in ("other", "unassigned"))
         if votes:
             assigned[index] = votes.most_common(1)[0][0]
     if not assigned:
@@ -249,6 +261,8 @@ for (column, row), share in bin_area.items():
     if sum(share.values()) < 0.1 * bin_size * bin_size:
         continue
     unit = share.most_common(1)[0][0]
+    if unit == "unassigned":
+        unit = "other"
     regions[unit].insert(db.Box(column * bin_size, row * bin_size, (column + 1) * bin_size, (row + 1) * bin_size))
 for unit in unit_names:
     regions[unit] = regions[unit].merged() & outline
@@ -263,9 +277,9 @@ top = layout.create_cell("FLOORPLAN")
 styles = []
 
 
-def layer(fill, frame=None, pattern=0):
+def layer(fill, frame=None, pattern=0, width=0):
     index = layout.layer(len(styles) + 1, 0)
-    styles.append((index, fill, fill if frame is None else frame, pattern))
+    styles.append((index, fill, fill if frame is None else frame, pattern, width))
     return top.shapes(index)
 
 
@@ -280,13 +294,13 @@ def text(shapes, string, x, y, halign=db.Text.HAlignCenter, rotate=False):
 
 die_box = die.to_dtype(layout.dbu)
 notch_box = notch.to_dtype(layout.dbu)
-layer(0xf2f2f2, frame=0x000000).insert(outline)
+layer(0xf2f2f2, frame=0x000000, width=4).insert(outline)
 layer(0xd0d0d0, frame=0x909090, pattern=-1).insert(notch)
 for unit, _, colour in units:
     layer(colour).insert(regions[unit])
 
-macro_shapes = layer(0xdde3ea, frame=0x3a4550)
-macro_text = layer(0xdde3ea)
+macro_shapes = layer(macro_colour, frame=0x3a4550, width=2)
+macro_text = layer(macro_colour)
 for slice_number, bank, box in macros:
     macro_shapes.insert(box)
     center = box.to_dtype(layout.dbu).center()
@@ -294,15 +308,16 @@ for slice_number, bank, box in macros:
 
 notch_x = (notch_box.left + 30.0 + notch_box.right) / 2
 notch_y = notch_box.center().y
-layer(0xffffff).insert(db.DBox(notch_x - 34.0, notch_y - 10.0, notch_x + 34.0, notch_y + 10.0))
+plates = layer(0xffffff)
+plates.insert(db.DBox(notch_x - 36.0, notch_y - 10.0, notch_x + 36.0, notch_y + 10.0))
 notch_text = layer(0xffffff)
 text(notch_text, "Notch", notch_x, notch_y + 6.0)
 text(notch_text, "transmit scheduler", notch_x, notch_y)
 text(notch_text, "(neighbouring block)", notch_x, notch_y - 6.0)
 
 # PIN MARKS
-# A bar just outside the outline covers the pins of each interface, with its
-# name and port pattern beside it.
+# A bar just outside the outline spans the pins of each interface, at least
+# 3 um long, with the interface and its ports named beside it.
 pin_shapes = layer(0x202020)
 pin_text = layer(0xffffff)
 for (group, edge), boxes in edges.items():
@@ -311,23 +326,26 @@ for (group, edge), boxes in edges.items():
         span += box
     span = span.to_dtype(layout.dbu)
     center = span.center()
-    span = span.enlarged(max(0.0, 1.5 - span.width() / 2), max(0.0, 1.5 - span.height() / 2))
     if edge in ("left", "right", "notch side"):
         side = -1.0 if edge == "left" else 1.0
         x = span.left if edge == "left" else span.right
-        pin_shapes.insert(db.DBox(x + side * 0.5, span.bottom, x + side * 2.0, span.top))
+        length = max(span.height(), 3.0)
+        pin_shapes.insert(db.DBox(x + side * 0.5, center.y - length / 2, x + side * 2.0, center.y + length / 2))
         halign = db.Text.HAlignRight if edge == "left" else db.Text.HAlignLeft
+        if edge == "notch side":
+            plates.insert(db.DBox(x + 2.5, center.y - 6.0, x + 4.0 + 3.2 * max(len(line) for line in group), center.y + 6.0))
         text(pin_text, group[0], x + side * 3.5, center.y + 2.6, halign)
         text(pin_text, group[1], x + side * 3.5, center.y - 2.6, halign)
     else:
         side = -1.0 if edge == "bottom" else 1.0
         y = span.bottom if edge == "bottom" else span.top
-        pin_shapes.insert(db.DBox(span.left, y + side * 0.5, span.right, y + side * 2.0))
+        length = max(span.width(), 3.0)
+        pin_shapes.insert(db.DBox(center.x - length / 2, y + side * 0.5, center.x + length / 2, y + side * 2.0))
         text(pin_text, group[0], center.x, y + side * 5.5)
         text(pin_text, group[1], center.x, y + side * 10.7)
 
 # LEGEND
-entries = [(label, colour) for _, label, colour in units] + [("SRAM 256x128", 0xdde3ea)]
+entries = [(label, colour) for _, label, colour in units] + [("SRAM 256x128", macro_colour)]
 rows = (len(entries) + 1) // 2
 legend_top = die_box.bottom - 22.0
 for number, (label, colour) in enumerate(entries):
@@ -350,13 +368,14 @@ view.clear_layers()
 # The stock hatches fade at three times oversampling, so the notch gets a
 # coarse one of its own.
 hatch = view.add_stipple("notch", [sum(1 << column for column in range(32) if (column + row) % 24 < 3) for row in range(32)], 32)
-for index, fill, frame, pattern in styles:
+for index, fill, frame, pattern, width in styles:
     properties = lay.LayerPropertiesNode()
     properties.source_layer_index = index
     properties.source_cellview = view_index
     properties.fill_color = fill
     properties.frame_color = frame
     properties.dither_pattern = hatch if pattern < 0 else pattern
+    properties.width = width
     view.insert_layer(view.end_layers(), properties)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -364,13 +383,16 @@ view.set_config("text-font", "2")
 view.set_config("text-color", "#202020")
 view.max_hier()
 
-# The frame is fixed rather than fitted, because the view does not count
-# text extents in the cell's box.
-frame = db.DBox(die_box.left - 36.0, legend_top - (rows - 1) * 7.0 - 5.0, die_box.right + 4.0, die_box.top + 4.0)
+# The extent is set by hand, because the cell's box does not count the text.
+extent = db.DBox(die_box.left - 36.0, scale_y - 5.0, die_box.right + 4.0, die_box.top + 4.0)
 width = 900
-height = round(width * frame.height() / frame.width())
+height = round(width * extent.height() / extent.width())
 os.makedirs(os.path.dirname(os.path.abspath(arguments.picture)), exist_ok=True)
 partial = arguments.picture + ".partial"
-view.save_image_with_options(partial, width, height, 2, 3, 0, frame, False)
-os.replace(partial, arguments.picture)
+try:
+    view.save_image_with_options(partial, width, height, 2, 3, 0, extent, False)
+    os.replace(partial, arguments.picture)
+finally:
+    if os.path.exists(partial):
+        os.remove(partial)
 print(f"PICTURE {arguments.picture}: {width} x {height} px, {os.path.getsize(arguments.picture) // 1024} kB")

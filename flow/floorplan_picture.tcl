@@ -22,14 +22,14 @@ foreach bterm [$block getBTerms] {
 
 # INSTANCES
 # Filler and decap cells are left out. Each remaining cell is written with its
-# signal pins as pin>net (output) or pin<net (input).
+# placement status and its signal pins as pin>net (output) or pin<net (input).
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
     continue
   }
   set box [$inst getBBox]
-  set line "inst [$inst getName] [$master getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  set line "inst [$inst getName] [$master getName] [$inst getPlacementStatus] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
