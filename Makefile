@@ -16,7 +16,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 RELEASE := $(PLATFORM_DIR)/RELEASE
 COMMON := flow/common.tcl constraints/func.sdc constraints/shift.sdc $(RELEASE)
 
-.PHONY: all platform release record own-checks synth floorplan place global-place cts route eco final views power-sources \
+.PHONY: all platform release record own-checks picture synth floorplan place global-place cts route eco final views power-sources \
 	checks check-faults ci-flow ci signoff-early signoff clean
 
 all: final
@@ -91,6 +91,11 @@ views: final
 	@$(STAGE) views --in flow/views.sh flow/views.tcl flow/lef_l_shape.py $(COMMON) $(BUILD)/6_final.odb $(BUILD)/6_final.gds \
 		--out $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/manifest.txt -- \
 		bash flow/views.sh
+
+# README PICTURE
+# Regenerates the committed floorplan picture from the final database.
+picture: final
+	python3 flow/floorplan_picture.py $(BUILD)/6_final.odb doc/floorplan.png
 
 # IR FEED POINTS
 # Regenerates the committed feed-point list when the outline changes.

@@ -341,41 +341,43 @@ The notch holds nothing of ours. It gets a hard placement blockage, no rows and 
 Pins and layers
 ~~~~~~~~~~~~~~~
 
+The pins were placed with the frozen outline and stay where they are. The plan spread the ingress and ring pins over their whole edge (76 um and 45 um at a mean pitch of 0.50 and 0.45 um). The pin placer packed each group in order at its minimum spacing of two tracks instead, and only egress, placed one by one, is spread. The NIC top routes to the pins as placed.
+
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Pins
      - Edge
-     - Edge length
-     - Mean pitch
+     - Span as placed
+     - Pitch
    * - Ingress (``s_axis_*``)
      - 153
      - left, left column
-     - 76 um
-     - 0.50 um
+     - 14.6 um
+     - 0.096 um
    * - ``clk``, ``rst_n``
      - 2
      - left, below ingress
      -
-     -
+     - 0.096 um
    * - Egress (``m_axis_*``)
      - 154
      - notch vertical edge
-     - 76 um
-     - 0.50 um
+     - 73.4 um
+     - 0.48 um
    * - Ring (``ring_*``)
      - 100
      - bottom, left end
-     - 45 um
-     - 0.45 um
+     - 9.5 um
+     - 0.096 um
    * - Scan (``scan_*``)
      - 19
      - bottom, right of the ring pins
-     -
-     -
+     - 1.7 um
+     - 0.096 um
 
-Pins on the left and notch edges use the horizontal layers M4 and M6, and pins on the bottom edge the vertical layers M5 and M7. Signals route on M1 to M7. M8 and M9 belong to the chip.
+Pins on the left and notch edges are on M4, and pins on the bottom edge on M5. Signals route on M1 to M7. M8 and M9 belong to the chip. :doc:`integration` gives each pin group's position.
 
 Power grid
 ~~~~~~~~~~

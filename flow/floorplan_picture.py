@@ -10,7 +10,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 # UNITS
-# Key, legend label and colour, in legend order
+# Key, legend label, colour
 units = [
     ("ingress", "Ingress and converters", 0xe69f00),
     ("arbiter", "Arbiter and flags", 0x56b4e9),
@@ -113,8 +113,7 @@ if die is None or not cells:
     fail("the database holds no cells")
 
 # NOTCH
-# The die is a rectangle. The notch is the placement blockage in its
-# upper-right corner, and the L is what remains.
+# The die is the bounding box, and the notch is its hard placement blockage.
 notches = [box for box in blockages if box.right == die.right and box.top == die.top]
 if len(notches) != 1:
     fail(f"expected one placement blockage in the upper-right corner of the die, found {len(notches)}")
@@ -158,11 +157,12 @@ for index, (name, master, box, pins) in enumerate(cells):
 
 # CONNECTED CELLS
 # An unnamed cell takes the unit that most of its labelled neighbours have,
-# round by round until no cell changes. Clock pins and nets of more than 24
-# pins are left out, because resets, scan enable and clocks join every unit.
-# A register listens only to its D input, because the output registers of a
-# unit are named after the top-level wire and feed the next unit. Glue never
-# spreads, so that the port buffers do not claim the logic behind them.
+# round by round. Clock pins and wide nets are left out, because resets, scan
+# enable and clocks reach every unit. A register votes by its D input only,
+# because the output registers of a unit are named after the top-level wire.
+# Glue never spreads, so that the port buffers do not claim the logic behind
+# them.
+wide_net = 24
 net_cells = collections.defaultdict(list)
 for index, (name, master, box, pins) in enumerate(cells):
     for pin, output, net in pins:
@@ -170,13 +170,14 @@ for index, (name, master, box, pins) in enumerate(cells):
             net_cells[net].append((index, pin))
 neighbours = collections.defaultdict(list)
 for net, members in net_cells.items():
-    if len(members) > 24:
+    if len(members) > wide_net:
         continue
     for first, pin in members:
         if first in registers and pin != "D":
             continue
         neighbours[first].extend(second for second, _ in members if second != first)
 
+# Unit votes
 unlabelled = {index for index, cell in enumerate(cells) if index not in labels and not cell[1].startswith("fakeram")}
 while True:
     assigned = {}
@@ -194,7 +195,7 @@ while True:
 # scan-enable buffer trees and the hold chains behind scan_in, which are glue.
 port_nets = {name for name, _ in ports}
 glue = [index for index in unlabelled
-        if any(net in port_nets or len(net_cells[net]) > 24 for _, _, net in cells[index][3])]
+        if any(net in port_nets or len(net_cells[net]) > wide_net for _, _, net in cells[index][3])]
 while glue:
     for index in glue:
         labels[index] = "other"
@@ -220,7 +221,6 @@ if area["unassigned"] > 0.02 * total_area:
     fail(f"{100.0 * area['unassigned'] / total_area:.1f}% of the cell area belongs to no unit")
 
 # PIN EDGES
-# Each port is put on the die edge or the notch edge that its pin touches.
 edges = collections.defaultdict(list)
 for name, box in ports:
     group = next((label for label, pattern in port_groups if pattern.match(name)), None)
@@ -246,9 +246,7 @@ for label, _ in port_groups:
         fail(f"no ports of {label[0]}")
 
 # BINS
-# Cells are gathered into 2 um bins, and each bin is drawn in the colour of
-# the unit with most area in it. Single cells would blend into noise at this
-# scale.
+# Dominant unit per 2 um bin
 bin_size = 2 * dbu
 bin_area = collections.defaultdict(collections.Counter)
 for index, (name, master, box, pins) in enumerate(cells):
@@ -292,6 +290,7 @@ def text(shapes, string, x, y, halign=db.Text.HAlignCenter, rotate=False):
     shapes.insert(label)
 
 
+# Outline, notch, units and macros
 die_box = die.to_dtype(layout.dbu)
 notch_box = notch.to_dtype(layout.dbu)
 layer(0xf2f2f2, frame=0x000000, width=4).insert(outline)
@@ -306,6 +305,7 @@ for slice_number, bank, box in macros:
     center = box.to_dtype(layout.dbu).center()
     text(macro_text, f"slice {slice_number} bank {bank}", center.x, center.y, rotate=True)
 
+# Notch label
 notch_x = (notch_box.left + 30.0 + notch_box.right) / 2
 notch_y = notch_box.center().y
 plates = layer(0xffffff)
@@ -316,8 +316,7 @@ text(notch_text, "transmit scheduler", notch_x, notch_y)
 text(notch_text, "(neighbouring block)", notch_x, notch_y - 6.0)
 
 # PIN MARKS
-# A bar just outside the outline spans the pins of each interface, at least
-# 3 um long, with the interface and its ports named beside it.
+# Bar and label per interface
 pin_shapes = layer(0x202020)
 pin_text = layer(0xffffff)
 for (group, edge), boxes in edges.items():
@@ -354,6 +353,7 @@ for number, (label, colour) in enumerate(entries):
     layer(colour, frame=0x202020).insert(db.DBox(x, y - 2.2, x + 4.4, y + 2.2))
     text(pin_text, label, x + 7.0, y, db.Text.HAlignLeft)
 
+# Scale bar
 scale_y = legend_top - (rows - 1) * 7.0
 pin_shapes.insert(db.DBox(die_box.right - 50.0, scale_y - 0.5, die_box.right, scale_y + 0.5))
 text(pin_text, "50 um", die_box.right - 25.0, scale_y + 4.0)

@@ -21,8 +21,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # INSTANCES
-# Filler and decap cells are left out. Each remaining cell is written with its
-# placement status and its signal pins as pin>net (output) or pin<net (input).
+# Fill is left out. Signal pins are written as pin>net (output) or pin<net
+# (input).
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[regexp {^(FILLER|DECAP)} [$master getName]]} {

@@ -66,15 +66,16 @@ class Script:
         self.lines.append("C")
         self.stream_length = 0
 
-    def double_commit(self, index, exponent):
-        """Commit, change one base exponent and commit again while the transfer runs."""
+    def double_commit(self, index, exponent, fillers=0):
+        """Commit, change one base exponent and commit again, with filler frames between them. The core
+        ends up with the second table whichever phase of the first transfer the second commit meets."""
         self.ring.write(m.REG_COMMIT, 0)
         self.ring.write(m.REG_WINDOW_BASE + 2 * index + 1, exponent & m.EXP_MASK)
         self.ring.write(m.REG_COMMIT, 0)
         self.ring.transfer_done()
         self.ring.transfer_done()
         self.core.load_table(self.ring.committed_table())
-        self.lines.append("D %d %03x" % (index, exponent & m.EXP_MASK))
+        self.lines.append("D %d %03x %d" % (index, exponent & m.EXP_MASK, fillers))
         self.stream_length = 0
 
     def commit_with_ring_reset(self):
@@ -991,6 +992,18 @@ def ring_case():
     script.drain(0)
     script.drain(2)
     script.quiet()
+    script.check_registers()
+
+    # the second commit meets the request, its release, or the end of the transfer
+    script.label("spaced")
+    for fillers in range(1, 7):
+        exponent = -75 + 2 * fillers
+        script.double_commit(0, exponent, fillers)
+        for offset in range(0, 30, 2):
+            script.fp64(0, offset, random_value(rng, exponent), random_value(rng, exponent))
+        script.fp64(0, 30, bits_of(2.0 ** (exponent - 1)), bits_of(3 * 2.0 ** (exponent - 1)))
+        script.drain(0)
+        script.quiet()
     script.check_registers()
 
     script.label("sticky")

@@ -66,6 +66,41 @@ reason = "the committed window table is held stable while the request is high, a
 
 # PLANTED FAULTS
 [[fault]]
+name = "r1_ring_reset_copies"
+patch = "tests/cases/faults/r1_ring_reset_copies.patch"
+fails = "bench"
+
+[[fault]]
+name = "r2_peer_flags_dropped"
+patch = "tests/cases/faults/r2_peer_flags_dropped.patch"
+fails = "bench"
+
+[[fault]]
+name = "r3a_top_lane_overflow_range"
+patch = "tests/cases/faults/r3a_top_lane_overflow_range.patch"
+fails = "bench"
+
+[[fault]]
+name = "r3b_top_field_52_bits"
+patch = "tests/cases/faults/r3b_top_field_52_bits.patch"
+fails = "bench"
+
+[[fault]]
+name = "s1_command_writes_not_forwarded"
+patch = "tests/cases/faults/s1_command_writes_not_forwarded.patch"
+fails = "bench"
+
+[[fault]]
+name = "s3_commit_during_transfer_lost"
+patch = "tests/cases/faults/s3_commit_during_transfer_lost.patch"
+fails = "bench"
+
+[[fault]]
+name = "s3_commit_during_release_lost"
+patch = "tests/cases/faults/s3_commit_during_release_lost.patch"
+fails = "bench"
+
+[[fault]]
 name = "reset_egress_valid"
 patch = "tests/cases/faults/reset_egress_valid.patch"
 command = "make check-reset"

@@ -539,16 +539,23 @@ module cre_tb;
 
   // A second commit while the first transfer runs must leave a pending transfer behind. The
   // acknowledge needs two ring edges to come back, so the transfer is still open at the STATUS read.
-  task automatic double_commit(input int window, input logic [31:0] exp_value);
+  // Reads of ID between the two commits move the second one into the release of the request or past
+  // the end of the transfer. The STATUS read then checks only synced, and the data that follows shows
+  // which table the core holds.
+  task automatic double_commit(input int window, input logic [31:0] exp_value, input int fillers);
     logic [47:0] frames[$];
     logic [47:0] outputs[$];
     logic [31:0] status;
     frames.push_back(frame(RING_WRITE, 4'd0, REG_COMMIT, 32'h0));
     frames.push_back(frame(RING_WRITE, 4'd0, 8'h11 + 8'(2 * window), exp_value));
-    frames.push_back(frame(RING_WRITE, 4'd0, REG_COMMIT, 32'h0));
-    frames.push_back(frame(RING_READ, 4'd0, REG_STATUS, 32'h0));
     outputs.push_back(frame(RING_REPLY, 4'd0, REG_COMMIT, 32'(commit_count + 1)));
     outputs.push_back(frame(RING_REPLY, 4'd0, 8'h11 + 8'(2 * window), exp_value & EXP_MASK));
+    for (int i = 0; i < fillers; i++) begin
+      frames.push_back(frame(RING_READ, 4'd0, REG_ID, 32'h0));
+      outputs.push_back(frame(RING_REPLY, 4'd0, REG_ID, ID_VALUE));
+    end
+    frames.push_back(frame(RING_WRITE, 4'd0, REG_COMMIT, 32'h0));
+    frames.push_back(frame(RING_READ, 4'd0, REG_STATUS, 32'h0));
     outputs.push_back(frame(RING_REPLY, 4'd0, REG_COMMIT, 32'(commit_count + 2)));
     ring_exchange(frames, "double commit");
     foreach (outputs[i]) begin
@@ -556,11 +563,11 @@ module cre_tb;
         fail($sformatf("double commit: frame %0d left as %012h, expected %012h", i, ring_seen[i], outputs[i]));
       end
     end
-    status = ring_seen[3][31:0];
-    if (ring_seen[3][47:32] !== {RING_REPLY, 4'd0, REG_STATUS} || status[STATUS_PENDING] !== 1'b1 ||
-        status[STATUS_SYNCED] !== 1'b0) begin
-      fail($sformatf("second commit during a transfer: STATUS reply %012h, expected commit_pending set and synced clear",
-                     ring_seen[3]));
+    status = ring_seen[fillers + 3][31:0];
+    if (ring_seen[fillers + 3][47:32] !== {RING_REPLY, 4'd0, REG_STATUS} || status[STATUS_SYNCED] !== 1'b0 ||
+        (fillers == 0 && status[STATUS_PENDING] !== 1'b1)) begin
+      fail($sformatf("second commit %0d frames behind the first: STATUS reply %012h, expected synced clear%s",
+                     fillers + 2, ring_seen[fillers + 3], fillers == 0 ? " and commit_pending set" : ""));
     end
     commit_count += 2;
     shadow_exp[window] = exp_value & EXP_MASK;
@@ -594,9 +601,10 @@ module cre_tb;
   endtask
 
   // SCRIPTS
-  // Fields a, b, c and data by line kind: W window, range, -, exponent; B user, gap, mark, data;
-  // E user, -, last, data; N count, lines; S mask, value; F first pass, passes, measured; R percent,
-  // edges of valid before ready; A, O, G one number; Z commit during the reset.
+  // Fields a, b, c and data by line kind: W window, range, -, exponent; D window, filler frames, -,
+  // exponent; B user, gap, mark, data; E user, -, last, data; N count, lines; S mask, value; F first
+  // pass, passes, measured; R percent, edges of valid before ready; A, O, G one number; Z commit during
+  // the reset.
   byte script_tag[$];
   int script_a[$];
   int script_b[$];
@@ -662,7 +670,7 @@ module cre_tb;
           case (line[0])
             "K": void'($sscanf(line, "%s %s", word, label));
             "W": void'($sscanf(line, "%s %d %h %h", word, a, b, data));
-            "D": void'($sscanf(line, "%s %d %h", word, a, data));
+            "D": void'($sscanf(line, "%s %d %h %d", word, a, data, b));
             "B": void'($sscanf(line, "%s %h %h %d %d", word, a, data, b, c));
             "E": void'($sscanf(line, "%s %h %h %d", word, a, data, c));
             "N": void'($sscanf(line, "%s %d %d", word, a, b));
@@ -774,7 +782,7 @@ module cre_tb;
         end
         "D": begin
           wait_quiet();
-          double_commit(script_a[line], script_data[line][31:0]);
+          double_commit(script_a[line], script_data[line][31:0], script_b[line]);
         end
         "X": begin
           wait_quiet();
