@@ -16,17 +16,17 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - With a toggle handshake, a ring reset alone returns the request to 0. The core sees an edge, copies the default table and disables every window in mid-traffic. After a core reset alone, the table is reloaded only after an odd number of commits.
      - serious
      - Four-phase transfer. The core copies only at a rising synchronized request, a ring reset copies nothing, and after a core reset the core asks for a reload.
-     - ``core_reset``, ``ring_reset``, each after an odd and an even number of commits
+     - ``core_reset``, ``ring_reset``, each after an odd and an even number of commits. Planted fault ``r1_ring_reset_copies`` (a ring reset leaves a commit pending) fails ``ring_reset``.
    * - R2
      - Engine A takes a NaN for element 5 and drains it to engine B as a partial sum. B's ingress has no flag field, so B drains a finite value, and the result depends on where the NaN entered.
      - serious
      - ``s_axis_tuser`` carries the sender's four flags on peer beats (22 bits), ORed into the element.
-     - ``peer``
+     - ``peer``. Planted fault ``r2_peer_flags_dropped`` fails ``peer``, ``specials``, ``backpressure``, ``core_reset``, ``hazards`` and ``random``.
    * - R3
      - 4,096 contributions of +2^207 followed by 4,096 of -2^207 overflow the top lane and would set range. Alternating signs do not, and both sums are 0.
      - serious
      - The lanes raise no flag, and the top lane wraps modulo 2^64. The top lane's input field is cut to 40 bits, which leaves 24 bits of headroom for 2^23 full-scale contributions.
-     - ``specials``: both orders at 2^195 (the case as stated lies above the 196-bit window at base 0, so both of its orders set range and drain as NaN), the peer top-lane case of +3·2^61, +3·2^61 and -3·2^61 against alternating signs, and an input one bit above the window
+     - ``specials``: both orders at 2^195 (the case as stated lies above the 196-bit window at base 0, so both of its orders set range and drain as NaN), the peer top-lane case of +3·2^61, +3·2^61 and -3·2^61 against alternating signs, and an input one bit above the window. Planted faults ``r3a_top_lane_overflow_range`` (the top lane's overflow sets range) fails ``specials``, and ``r3b_top_field_52_bits`` fails ``specials`` and ``ring``.
    * - R4
      - A NaN accepted at edge 0 is written at edge 5. A drain accepted at edge 1 reads the pair at edge 3, takes the sum from the bypass with the old flags, and clears the NaN.
      - minor
@@ -83,7 +83,7 @@ A second reading of the fixed plan found five more cases. Nothing was run for it
      - A beat accepted right after a drain or sweep of its word reads the old word from memory and writes it back, which undoes the drain or sweep.
      - serious
      - Forwarding covers every write, so the beat takes the cleared or folded word.
-     - ``hazards``
+     - ``hazards``. Planted fault ``s1_command_writes_not_forwarded`` fails ``workload``, ``peer``, ``backpressure``, ``hazards`` and ``random``.
    * - S2
      - Two engines that drain to each other deadlock, because a drain stalled on egress holds its own ingress.
      - serious
@@ -93,7 +93,7 @@ A second reading of the fixed plan found five more cases. Nothing was run for it
      - A commit that arrives during a transfer is lost, and the core keeps the earlier table with no sign of it.
      - serious
      - The commit is held as pending and starts a new transfer, and ``STATUS`` shows ``synced``.
-     - ``ring``
+     - ``ring``, with second commits during the request and during its release. Planted faults ``s3_commit_during_transfer_lost`` fails ``core_reset`` and ``ring``, and ``s3_commit_during_release_lost`` fails ``ring``.
    * - S4
      - A read reply leaving a node with hop count 0 is taken by the next node as a request.
      - serious
@@ -104,3 +104,10 @@ A second reading of the fixed plan found five more cases. Nothing was run for it
      - serious
      - L-shaped abstract with OVERLAP rectangles and no obstruction in the notch.
      - the views stage cuts the abstract to the L (flow/lef_l_shape.py), and checks/lef_notch.py places a notch-sized dummy beside it and fails on the bounding-box abstract; passes on the final views of runs R04 and R05
+
+Planted faults
+--------------
+
+Each serious finding that the testbench covers has a planted fault in tests/cases/faults/, a patch that brings the failing case back. Sign-off's ``faults`` check applies each to a copy of the project and requires the bench to fail. The listed runs are those that failed on each patch when it was written. Two of the project's own scripts have planted faults of their own: an egress valid register without reset fails the four-state reset check, and one broken link in chain 3 of the final netlist fails the scan shift check (at a release run only, since it needs the final netlist).
+
+One form of R1 is not caught. If the core copied the table at any change of the synchronized request, the extra copy at the falling edge would reload the same table, because the bench runs ``ring_clk`` at about 11 times the ``clk`` period and the committed copy is still unchanged then. This form was tried as a patch, and every run of the bench passed on it. The bench never runs the clocks at the specified limit of four times, so the form is not among the planted faults and stays listed as a gap of the bench.
