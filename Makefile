@@ -142,7 +142,7 @@ ci-flow: global-place checks check-faults check-reset check-reset-fault
 ci:
 	@mkdir -p build/ci
 	@rm -f build/ci/function.status
-	@(signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function \
+	@(signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci-function \
 		> build/ci/function.log 2>&1; echo $$? > build/ci/function.status) &
 	@passed=0; failed=0; \
 	if python3 -m unittest discover -s model -p "test_*.py"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \

@@ -2,18 +2,18 @@
 
 Rosefish-CRE is the reproducible allreduce accumulator of one NIC reduction engine, on ASAP7 at 1.1 GHz. It adds FP64 values, and partial sums from peer engines, into exact 220-bit fixed-point sums held as four 64-bit lanes in eight 256x128 single-port SRAMs, and drains them as correctly rounded FP64 results or as partial sums for the next engine. Because the sums are exact integers, every result is bit-identical in any order of arrival.
 
-![Routed layout, M4 to M7 (run R05): the L-shaped block with the notch at the upper right and the eight SRAMs along the bottom](runs/r05_layout.png)
+![Floorplan of the final database (run R06): the L with the notch at the upper right, the eight SRAMs along the bottom, the main units in colour and the pin edges](doc/floorplan.png)
 
-The specification is [doc/spec.rst](doc/spec.rst), the port-level behaviour [doc/interface.rst](doc/interface.rst), the integration notes [doc/integration.rst](doc/integration.rst) and the review findings [doc/design_review.rst](doc/design_review.rst). The runs and their records are in [runs/](runs/runs.rst).
+The specification is [doc/spec.rst](doc/spec.rst), the port-level behaviour [doc/interface.rst](doc/interface.rst), the integration notes [doc/integration.rst](doc/integration.rst) and the review findings [doc/design_review.rst](doc/design_review.rst). The release notes are [doc/release.rst](doc/release.rst). The runs and their records are in [runs/](runs/runs.rst), with the routed layout of each closing run. `make picture` redraws the floorplan picture from the final database.
 
 ## Status
 
-The block is **signed off**: `make signoff` from a clean checkout (run R05) ended with `SIGNOFF PASS rosefish_cre`, and the project's own scripts passed. The RTL is frozen at commit b6bf6b5; later RTL changes need a reason from a report, a review or a failing test. Run R05 is `make signoff` in a fresh clone with an empty build folder: it took the frozen RTL to a routed, filled database, GDS and hand-off views, ran `signoff run signoff/rosefish_cre.toml` whole (both modes at SS, TT and FF) and then the project's own scripts. The table gives each target against that run.
+This is **release 1.0** of `rosefish_cre`, signed off by run R06: `make release` in a fresh clone with an empty build folder ended with `SIGNOFF PASS rosefish_cre`, and the project's own scripts passed. The RTL is frozen at commit b6bf6b5, and the outline with it. The release commit and the run are recorded in [doc/release.rst](doc/release.rst) and [runs/r06_release.rst](runs/r06_release.rst). Run R06 took the frozen RTL to a routed, filled database, GDS and hand-off views, ran `signoff run signoff/rosefish_cre.toml --release` whole (both modes at SS, TT and FF, the locked limits, the goals, the committed figures of runs/signoff.csv and every planted fault) and then the project's own scripts. The table gives each target against that run.
 
-| Target | Limit | Measured (R05, whole sign-off run) |
+| Target | Limit | Measured (R06, release run) |
 |---|---|---|
 | Core period at SS, with 5% OCV | 909 ps | setup slack +8.5 ps (func, SS) |
-| Hold at SS and FF | 0 ps | hold slack +1.6 ps (func, FF) |
+| Hold at SS, TT and FF | 0 ps | hold slack +1.6 ps (func, FF) |
 | Port registers near the mean clock arrival | 45 ps | 29.3 ps (clk, SS) |
 | Clock slew at TT | 60 ps | 52.7 ps |
 | Slew at SS | 320 ps | 303.4 ps |
@@ -22,14 +22,26 @@ The block is **signed off**: `make signoff` from a clean checkout (run R05) ende
 | Sequential-fragment throughput | 1.0 beat per cycle | 1.0000 (bench `workload`) |
 | Acceptance to store write-back | at most 7 cycles | 5 (bench `workload`) |
 | SLVT share of instances | at most 35% | 23.7% of the final database |
-| Starting utilization of the L | 53% | 52.9% at the floorplan (W 273.02 um, H 181.98 um), 55.9% as routed |
-| Instances | 50,000 (estimate) | 70,086 after synthesis, 79,036 as routed |
+| Die area of the frozen outline | 49,650 to 49,700 um2 | 49,684.9 um2 (273.024 um by 181.98 um) |
+| Starting utilization of the L | 53% | 52.86% at the frozen outline, 55.9% as routed |
+| Standard cells | about 70,000 planned | 70,078 after synthesis, 79,036 as routed |
 
-SRAM timing rests on the kit's typical-only model with a 10% derate, so the timing figures are estimates in that respect. Power on the `workload` run is 72.6 mW at SS, also an estimate for the same reason.
+SRAM timing rests on the kit's typical-only model with a 10% derate, so the timing figures are estimates in that respect. Power on the `workload` run is 72.6 mW at SS, also an estimate for the same reason. The first plan estimated 50,000 instances; the registers of the egress FIFO, the normalizer pipelines and the slices took the count to 70,078, and [doc/spec.rst](doc/spec.rst) now plans about 70,000.
 
-The whole run passes the locked limits, function (bench, 99.6% line and 99.4% branch coverage, mutants, gate-level simulation of the synthesized and final netlists), logic (size, equivalence, RTL match, structure, crossings), layout (placement, macros, grid, routing, power, IR), the DRC and LVS decks, and timing (corners, parasitics, slack, clocks, sdc, constrained, exceptions, electrical, goals). The kit has no antenna rules, so `antenna` has nothing to judge, and the DRC deck ran on the 107 windows that sign-off samples, so the die's other 425 windows were not checked. The project's own scripts pass on the final database and netlist: L utilization, SLVT share, withdrawn macro, floorplan and scan targets, scan shift through all nine chains, the four-state reset check, and the notch check of the L-shaped LEF (which fails, as it should, on the bounding-box abstract).
+The boundary leaves the NIC top these margins (run R06, `func` mode). [doc/integration.rst](doc/integration.rst) gives every port group at SS, TT and FF.
 
-Nothing is open in [signoff/pending](signoff/pending). The first `make signoff` of R05 ended SIGNOFF FAIL only because the pending row for slew had nothing under it any more; the row was removed and `make signoff` was run again in the same clone, where every stage was up to date.
+| Path | From | To | Slack | Corner |
+|---|---|---|---|---|
+| Worst setup | `read_address[0]` | `u_flags.read_flags[5]` | +8.5 ps | SS |
+| Worst hold | `u_ingress.u_convert_0.gen_lane[2].field[4]` | `u_slice_2.contribution_reg[4]` | +1.6 ps | FF |
+| Input port, setup | `s_axis_tuser[17]` | `u_ingress.entries[5]` | +46.0 ps | SS |
+| Input port, hold | `ring_in_data[40]` | `ring_out_data[41]` | +11.0 ps | FF |
+| Output port, setup | `u_core_reset.sync_n` | `m_axis_tvalid` | +119.8 ps | SS |
+| Output port, hold | `m_axis_tdata[39]` register | `m_axis_tdata[39]` | +36.6 ps | FF |
+
+The whole run passes the locked limits, function (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), logic (size, equivalence, RTL match, structure, crossings), layout (placement, macros, grid, routing, power, IR), the DRC and LVS decks, timing (corners, parasitics, slack, clocks, sdc, constrained, exceptions, electrical), the goals, the record of runs/signoff.csv and the planted faults. The kit has no antenna rules, so `antenna` has nothing to judge. The DRC deck ran on the 107 windows that sign-off samples, so the die's other 425 windows were not checked. No view is committed, so `rebuilt` has nothing to judge. The project's own scripts pass on the final database and netlist: L utilization, SLVT share, withdrawn macro, floorplan and scan targets, scan shift through all nine chains, the four-state reset check, and the notch check of the L-shaped LEF (which fails, as it should, on the bounding-box abstract).
+
+Nothing is open in [signoff/pending](signoff/pending). Known gaps, each listed in the release notes: the bench runs the two clocks at one ratio only (about 11 to 1), so one form of review finding R1 is not caught; the ingress and ring pins are packed at two tracks rather than spread over their edges as first planned; no timing run of the NIC top with the views was made here.
 
 ## Tools
 
@@ -41,6 +53,16 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants`, the reference model's self-test, the flow through global placement and scan stitching with its placement gate, its own checks and their fault cases, the four-state reset check with its fault cases, and `signoff run --early` on the stitched database.
+It runs `signoff run --only lock,design,bench,coverage,mutants,faults`, the reference model's self-test, the flow through global placement and scan stitching with its placement gate, its own checks and their fault cases, the four-state reset check with its fault cases, and `signoff run --early` on the stitched database. The faults that need the final netlist are left to the release run.
 
-`make` builds every stage from a clean checkout into `build/rosefish_cre/`: release set-up, synthesis, floorplan, scan, power grid, placement, clock tree, global and detailed routing, the routed-timing repair, fill, the final database and the GDS. In R05 the stages to the hand-off views took 3 hours 52 minutes on 15 cores, 2 hours 51 minutes of them in detailed routing, and the sign-off run about 40 minutes more. `make views` writes the hand-off views, and `make signoff` runs the whole sign-off, which writes its figures to runs/signoff.csv, and the project's own scripts (utilization, SLVT share, withdrawn macro, floorplan and scan targets, scan shift, four-state reset). Each stage is rerun when the content of its inputs changes.
+`make` builds every stage from a clean checkout into `build/rosefish_cre/`: the platform set-up (`make platform`, a run-time copy of the kit's platform under `build/`), synthesis, floorplan, scan, power grid, placement, clock tree, global and detailed routing, the routed-timing repair, fill, the final database and the GDS. Each stage is rerun when the content of its inputs changes. In R06 the stages to the hand-off views took about 4 hours on 15 cores, most of it in detailed routing.
+
+| Target | What it does |
+|---|---|
+| `make views` | the hand-off views and their manifest in `build/rosefish_cre/views/` (see [doc/integration.rst](doc/integration.rst)) |
+| `make signoff` | the whole sign-off run, which compares its figures with runs/signoff.csv, and the project's own scripts |
+| `make release` | the same with `--release`: the release faults too, and nothing may be open |
+| `make record` | re-records runs/signoff.csv; run it only after a change that moves the figures, and commit the file with the run record that explains the move |
+| `make picture` | redraws doc/floorplan.png from the final database |
+
+Each of `signoff`, `release` and `record` builds the views first, so on a new checkout it takes the whole flow.
