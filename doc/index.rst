@@ -10,3 +10,4 @@ Rosefish-CRE is the reproducible allreduce accumulator of the NIC, an ASAP7 bloc
    interface
    integration
    design_review
+   release
