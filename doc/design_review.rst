@@ -110,4 +110,4 @@ Planted faults
 
 Each serious finding that the testbench covers has a planted fault in tests/cases/faults/, a patch that brings the failing case back. Sign-off's ``faults`` check applies each to a copy of the project and requires the bench to fail. The listed runs are those that failed on each patch when it was written. Two of the project's own scripts have planted faults of their own: an egress valid register without reset fails the four-state reset check, and one broken link in chain 3 of the final netlist fails the scan shift check (at a release run only, since it needs the final netlist).
 
-One form of R1 is not caught. If the core copied the table at any change of the synchronized request, the extra copy at the falling edge would reload the same table, because the bench runs ``ring_clk`` at about 11 times the ``clk`` period and the committed copy is still unchanged then. This form was tried as a patch, and every run of the bench passed on it. The bench never runs the clocks at the specified limit of four times, so the form is not among the planted faults and stays listed as a gap of the bench.
+One form of R1 cannot be caught, because it is equivalent to the design within the specification. If the core copied the table at any change of the synchronized request, the extra copy at the falling edge would come at most three core cycles after the request fell. The committed table can change no earlier than one ring cycle after that edge, so with ``ring_clk`` at least four times slower than ``clk`` the extra copy reloads the table the core already holds. The form was tried as a patch with trial bench runs at ring periods of 10, 3.64 (exactly four core periods) and 2.2 ns, and every run passed. Only at 1.9 ns, about twice the core period and outside the specification, did ``ring_reset`` fail. The trial runs were not kept, and the form is not among the planted faults.

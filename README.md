@@ -41,7 +41,7 @@ The boundary leaves the NIC top these margins (run R06, `func` mode). [doc/integ
 
 The whole run passes the locked limits, function (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), logic (size, equivalence, RTL match, structure, crossings), layout (placement, macros, grid, routing, power, IR), the DRC and LVS decks, timing (corners, parasitics, slack, clocks, sdc, constrained, exceptions, electrical), the goals, the record of runs/signoff.csv and the planted faults. The kit has no antenna rules, so `antenna` has nothing to judge. The DRC deck ran on the 107 windows that sign-off samples, so the die's other 425 windows were not checked. No view is committed, so `rebuilt` has nothing to judge. The project's own scripts pass on the final database and netlist: L utilization, SLVT share, withdrawn macro, floorplan and scan targets, scan shift through all nine chains, the four-state reset check, and the notch check of the L-shaped LEF (which fails, as it should, on the bounding-box abstract).
 
-Nothing is open in [signoff/pending](signoff/pending). Known gaps, each listed in the release notes: the bench runs the two clocks at one ratio only (about 11 to 1), so one form of review finding R1 is not caught; the ingress and ring pins are packed at two tracks rather than spread over their edges as first planned; no timing run of the NIC top with the views was made here.
+Nothing is open in [signoff/pending](signoff/pending). Known gaps, each listed in the release notes: the ingress and ring pins are packed at two tracks rather than spread over their edges as first planned; no timing run of the NIC top with the views was made here.
 
 ## Tools
 
