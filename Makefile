@@ -128,6 +128,12 @@ check-lef:
 check-lef-fault:
 	! python3 checks/lef_notch.py $(BUILD)/abstract_box.lef $$(cat $(BUILD)/notch.txt)
 
+check-views:
+	bash checks/views/run.sh $(BUILD)/views $(REPORT_DIR)/boundary_SS.txt $(BUILD)/check_views
+
+check-views-fault:
+	bash tests/cases/views_faults/run.sh $(BUILD)/views $(REPORT_DIR)/boundary_SS.txt $(BUILD)/check_views_faults
+
 check-reset:
 	bash checks/reset_xcheck/run.sh
 
@@ -164,6 +170,7 @@ own-checks: views
 	$(MAKE) --no-print-directory checks CHECK_DB=$(BUILD)/6_final.odb || failed=1; \
 	$(MAKE) --no-print-directory check-scan || failed=1; \
 	$(MAKE) --no-print-directory check-lef check-lef-fault || failed=1; \
+	$(MAKE) --no-print-directory check-views check-views-fault || failed=1; \
 	$(MAKE) --no-print-directory check-reset || failed=1; \
 	[ $$failed -eq 0 ]
 

@@ -8,32 +8,37 @@ Ports and budgets
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 16 16 32
+   :widths: 26 14 15 15 30
 
    * - Ports
      - Clock
-     - Input delay
-     - Output delay
+     - Input delay, max and min
+     - Output delay, max and min
      - Edge
    * - ``s_axis_*``
      - ``clk``
-     - 360 ps
-     - 360 ps
+     - 360 and 0 ps
+     - 360 and 0 ps
      - left
    * - ``m_axis_*``
      - ``clk``
-     - 360 ps
-     - 360 ps
+     - 360 and 0 ps
+     - 360 and 0 ps
      - notch vertical edge
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
-     - 4.5 ns
-     - 4.5 ns
+     - 4.5 ns and 0
+     - 4.5 ns and 0
      - bottom, left end
-   * - ``scan_*``
-     - both (``shift`` mode)
-     - 4 ns
-     - 4 ns
+   * - ``scan_en``, ``scan_in[0..7]``, ``scan_out[0..7]``
+     - ``clk``
+     - 360 and 0 ps (``func``), 4 ns and 0 (``shift``)
+     - 360 and 0 ps (``func``), 4 ns and 0 (``shift``)
+     - bottom
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``
+     - 360 and 0 ps (``func``), 4 ns and 0 (``shift``)
+     - 360 and 0 ps (``func``), 4 ns and 0 (``shift``)
      - bottom
    * - ``clk``, ``rst_n``
      -
@@ -46,15 +51,17 @@ Ports and budgets
      -
      - bottom, left end
 
-Both budgets of a port are counted from the block's mean clock arrival at its registers. The NIC top owns the 360 ps outside the block on each AXI port, and the block owns the rest of the 909 ps period less uncertainty. On the ring the split is 4.5 ns each way within the 10 ns period. In ``shift`` mode all ports get 40% of the 10 ns period.
+Both budgets of a port are counted from the block's mean clock arrival at its registers. The NIC top owns the 360 ps outside the block on each AXI port, and the block owns the rest of the 909 ps period less uncertainty. On the ring the split is 4.5 ns each way within the 10 ns period. In ``shift`` mode every port gets 40% of the 10 ns period. The minimum delay of 0 ps means that the NIC top may deliver an input at the mean clock arrival at the earliest, and that the block's hold margins below are counted from there. In ``func`` mode ``scan_en`` is held low by case analysis.
 
-We time each input as driven by a ``BUFx4_ASAP7_75t_L`` and each output as loaded with 10 fF. A weaker driver or a heavier load at the NIC top needs the block's timing checked again with the real figures. Every output is driven from a flip-flop.
+We time each input, ``clk`` and ``ring_clk`` included, as driven by a ``BUFx4_ASAP7_75t_L`` and each output as loaded with 10 fF. A weaker driver or a heavier load at the NIC top needs the block's timing checked again with the real figures. Every output is driven from a flip-flop, except that ``s_axis_tready`` and ``m_axis_tvalid`` are also forced low by the synchronized core reset.
 
 Clocks and resets
 -----------------
 
 - ``clk`` is 909 ps (1.1 GHz). ``ring_clk`` is 10 ns (100 MHz), asynchronous to ``clk``, and must be at least four times slower than ``clk``.
 - In ``shift`` mode both clocks run at 10 ns with ``scan_en`` high. ``scan_en`` is held low in functional operation.
+- The block's timing sets aside 30 ps of setup uncertainty and 8 ps of hold uncertainty on both clocks. The jitter of the NIC top's clocks at the pins must stay within them.
+- Each clock pin is timed as driven by a ``BUFx4_ASAP7_75t_L`` at the pin. The block's own tree keeps the clock slew at its sinks within 60 ps at TT, and a slower edge at the pin needs the insertion delays below measured again.
 - ``rst_n`` and ``ring_rst_n`` are active low and asynchronous. Each may be asserted and released at any time, and alone. Inside the block each passes a two-flop synchronizer and acts two edges of its own clock after the pin changes.
 - After a core reset, ``s_axis_tready`` rises only when the store is cleared (256 cycles) and the ring node has answered the core's reload request. ``ring_clk`` must run and ``ring_rst_n`` must be high for that to happen.
 
@@ -85,7 +92,7 @@ A write to ``COMMIT`` reaches the core some cycles later. The controller reads `
 Floorplan and abstract
 ----------------------
 
-The outline is a bounding box W by H with W = 1.5 H. Its upper-right corner, 0.4 W wide and 0.45 H tall, is the notch. It is not part of the block, and the transmit scheduler is placed there. The block's cells and wires stay in the L, which is the bottom strip (full width, 0.55 H tall) and the left column (0.6 W wide, full height). The outline was frozen with the RTL, and the flow sets it as fixed figures, so that later netlist changes move only the utilization. Its derivation is in :doc:`spec`.
+The outline is a bounding box of 273.024 um by 181.98 um. Its upper-right corner, from (163.728, 99.900) um to the die's corner, is the notch. It is not part of the block, and the transmit scheduler is placed there. The block's cells and wires stay in the L, which is the bottom strip (full width, 99.9 um tall) and the left column (163.728 um wide, full height). The corner lies near 0.6 W and 0.55 H. The outline was frozen with the RTL, and the flow sets it as fixed figures, so that later netlist changes move only the utilization. Its derivation is in :doc:`spec`.
 
 .. list-table::
    :header-rows: 1
@@ -152,11 +159,29 @@ Signals route on M1 to M7 inside the L. M8 and M9 are the chip's, over the block
 Power and IR drop
 -----------------
 
-The supply pins are the block's vertical M7 straps, 25 for VDD at x = 5.056 + 10.8k um and 25 for VSS at x = 4.160 + 10.8k um (k = 0 to 24). Those left of the notch run the full height of the core, and those under the notch end below it.
+The block has one supply, ``VDD`` at 0.63 V (SS) to 0.77 V (FF), and ground ``VSS``. Their pins are the block's vertical M7 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Value
+   * - ``VDD`` straps
+     - 25, centred at x = 5.056 + 10.8k um (k = 0 to 24)
+   * - ``VSS`` straps
+     - 25, centred at x = 4.160 + 10.8k um (k = 0 to 24)
+   * - Strap width
+     - 0.544 um on M7
+   * - Extent
+     - the core's height left of the notch, and from the core's lower edge to the notch's lower edge (y = 99.9 um) under it
+   * - Lower grid
+     - M1 and M2 rails at 0.54 um, M5 straps at 5.4 um, M6 straps at 5.4 um
+
 
 The chip's M8 straps run horizontally across the block at a 40 um pitch per rail, with VDD and VSS offset by 20 um. The feed points of the block are the crossings of the chip's M8 straps with the block's M7 straps of the same net, and the NIC top connects its M8 straps to the block's M7 straps at each such crossing. For the block's own analysis the M8 VDD straps lie at y = 20 + 40k um and the VSS straps at y = 40 + 40k um above the block's lower edge (k = 0, 1, ...). The NIC top places its M8 straps on that grid.
 
-The block's static drop limit is 2% per rail (12.6 mV at 0.63 V), measured from those feed points with the feed points held at the supply. The drop in the chip's M8 and M9 grid, up to the feed points, adds to it at the NIC top. The IR budget is therefore split between the levels, and the NIC top must keep its share for the grid above the block. The analysis takes each SRAM at 3 mW at full rate, and the cells at the power of the workload run at SS.
+The block's static drop limit is 2% per rail (12.6 mV at 0.63 V), measured from those feed points with the feed points held at the supply. The drop in the chip's M8 and M9 grid, up to the feed points, adds to it at the NIC top. The IR budget is therefore split between the levels. The NIC top's share is the chip's budget less the block's 2%, and the top's grid must deliver the supply to every feed point within it. The analysis takes each SRAM at 3 mW at full rate, and the cells at the power of the workload run at SS.
 
 Hand-off
 --------
@@ -164,7 +189,7 @@ Hand-off
 Views
 ~~~~~
 
-``make views`` builds the views from a clean checkout into ``build/rosefish_cre/views/``. It runs every stage first (``make platform`` copies the kit's platform under ``build/``, then synthesis to the final database), so on a new checkout it takes about four hours on 15 cores. None of the views is kept in the repository. The stage ends with ``manifest.txt``, which lists each view with its size and SHA-256, and the run record of a release quotes it.
+``make views`` builds the views from a clean checkout into ``build/rosefish_cre/views/``. It needs ``FLOW_HOME`` set to the flow's installation, whose ``platforms/asap7`` holds the kit. It runs every stage first (``make platform`` copies the kit's platform under ``build/``, then synthesis to the final database), so on a new checkout it takes about four hours on 15 cores, and detailed routing alone needs about 33 GB of memory. None of the views is kept in the repository. The stage ends with ``manifest.txt``, which lists each file with its size and SHA-256, and the run record of a release quotes it.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +199,7 @@ Views
      - Use at the NIC top
      - Corner and mode
    * - ``rosefish_cre.gds``
-     - layout for the chip's GDS merge
+     - layout for the chip's GDS merge, with the eight SRAMs as empty cells ``fakeram_256x128``
      - final layout
    * - ``rosefish_cre.lef``
      - placement and routing abstract, cut to the L
@@ -187,12 +212,44 @@ Views
      - every corner
    * - ``rosefish_cre.spef``
      - parasitics extracted from the final layout, for flat timing
-     - one extraction, which sign-off reads at every corner
+     - one extraction with the kit's ``rcx_patterns.rules``, which sign-off reads at every corner
    * - ``rosefish_cre_func.sdc``, ``rosefish_cre_shift.sdc``
-     - the block's constraints of each mode, as read back by OpenSTA
+     - the block's constraints of each mode, as written by OpenSTA, for flat timing with the netlist
      - ``func`` and ``shift``
+   * - ``pins.txt``, ``boundary_SS.txt``, ``_TT.txt``, ``_FF.txt``
+     - the pin table and the boundary margins of this section
+     - ``func`` at each corner
+   * - ``scan_chains.txt``
+     - the chain order, flop by flop
+     - ``shift``
 
-The timing models are written with the ports undriven, so that the top counts its own drivers. A model written with the clock port driven would count that driver into every arc. The views stage also writes ``reports/boundary_SS.txt``, ``_TT.txt`` and ``_FF.txt`` (the margins below) and ``reports/pins.txt`` (the pin table above).
+The corners are those of the kit's libraries. The SRAM has one typical view, which serves every corner with the derate given under `Estimates and what was not checked`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply
+     - Temperature
+     - Standard-cell libraries
+   * - SS
+     - 0.63 V
+     - 100 C
+     - ``asap7sc7p5t_*_LVT_SS`` and ``_SLVT_SS``
+   * - TT
+     - 0.70 V
+     - 25 C
+     - ``asap7sc7p5t_*_LVT_TT`` and ``_SLVT_TT``
+   * - FF
+     - 0.77 V
+     - 0 C
+     - ``asap7sc7p5t_*_LVT_FF`` and ``_SLVT_FF``
+
+The timing models are written with the ports undriven, so that the top counts its own drivers. A model written with the clock port driven would count that driver into every arc. The written SDC files keep the port budgets counted from the mean clock arrival, so each names, as ``-reference_pin``, the clock pin of the port register nearest that arrival. They serve flat timing of the final netlist. With the timing models the NIC top writes its own constraints at the block's ports, with the budgets of `Ports and budgets`_.
+
+The SRAMs have no layout in the kit. The GDS holds each as an empty cell of its name, and the NIC top merges the SRAM layout. Sign-off's DRC and LVS took them as black boxes, checking their pins and the block's metal against their abstracts.
+
+The project's view check (``make check-views``) reads the views back as the NIC top would. It reads the abstract with a copy of the kit's technology LEF that defines the OVERLAP layer, and checks the macro's class, size, L outline and pins. It reads each timing model and compares its pins with the abstract's. It then times the final netlist with the SPEF and the written ``func`` SDC at SS, which must give the worst setup slack of ``boundary_SS.txt`` within 0.5 ps, and reads the ``shift`` SDC on the same netlist. ``make check-views-fault`` shows the check failing on an abstract with a pin removed and on constraints with a changed input budget.
 
 Clock and reset
 ~~~~~~~~~~~~~~~
@@ -329,7 +386,11 @@ Scan is inserted by the flow. Every flip-flop is swapped for its scan twin after
      - 468
      - as shifted in
 
-``scan_en`` high selects shift. The ``shift`` SDC runs both clocks at 10 ns with ``scan_en`` held high by case analysis, and budgets 4 ns on every port. The chain order, flop by flop, is ``build/rosefish_cre/scan_chains.txt``. The project's scan shift check (``make check-scan``) simulates a shift through every chain of the final netlist.
+``scan_en`` high selects shift. The ``shift`` SDC runs both clocks at 10 ns with ``scan_en`` held high by case analysis, and budgets 4 ns on every port. The chain order, flop by flop, is ``scan_chains.txt`` among the views. The project's scan shift check (``make check-scan``) simulates a shift through every chain of the final netlist.
+
+- Capture is not constrained by a mode of its own. At the 10 ns test clock the ``func`` paths inside each clock domain have more than 9 ns of margin, but the paths between ``clk`` and ``ring_clk`` are timed only as bounded crossings. Patterns must therefore pulse the two clocks in separate capture cycles, or mask the flops that receive a crossing.
+- ``rst_n`` and ``ring_rst_n`` feed only the first flop of their synchronizers, which are scan flops on the chains. During shift their value does not matter, and in capture they are ordinary inputs.
+- The SRAMs are not on the chains and have no built-in self-test. Nothing here tests them, so a memory test must be planned at the NIC top.
 
 Estimates and what was not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -339,7 +400,7 @@ Estimates and what was not checked
 - The power figure (72.6 mW on the ``workload`` run) uses the typical SRAM view and is an estimate.
 - Sign-off's DRC deck runs on the windows that sign-off samples (107 of 532 in R05 and R06). The other windows were not checked.
 - The kit has no antenna rules, so no antenna check had anything to judge.
-- The timing models were read back into OpenSTA by the views stage only. No top-level timing run with them was made here.
+- The timing models were read back by the project's view check only (pins and parsing). No top-level timing run with them was made here.
 - The deadlock of two engines that drain to each other cannot be shown by the block alone (see `Drains`_).
 
 Floorplan check of the abstract
@@ -348,10 +409,10 @@ Floorplan check of the abstract
 The abstract LEF must give the L and must not claim the notch.
 
 - ``SIZE`` is the bounding box, W by H.
-- Two rectangles on the OVERLAP layer describe the L, the bottom strip from (0, 0) to (W, 0.55 H) and the left column from (0, 0.55 H) to (0.6 W, H).
+- Two rectangles on the OVERLAP layer describe the L, the bottom strip from (0, 0) to (273.024, 99.900) and the left column from (0, 99.900) to (163.728, 181.980).
 - Obstructions on M1 to M7 cover those two rectangles only. There is none in the notch.
 - Pins lie only on the edges of the L.
 
-The kit's technology LEF has its OVERLAP layer commented out. The views stage defines the layer in its run-time copy of the technology LEF, and the NIC top's technology LEF must define it as well (``LAYER OVERLAP``, ``TYPE OVERLAP``).
+The kit's technology LEF has its OVERLAP layer commented out. The view check defines the layer in its run-time copy of the technology LEF, and the NIC top's technology LEF must define it as well (``LAYER OVERLAP``, ``TYPE OVERLAP``).
 
 The notch check (``make check-lef``) places a dummy of the notch's size in the notch beside the abstract and fails on any shape of the abstract there, on an OVERLAP area other than the L's, or when the same dummy moved one site into the L does not overlap the outline. It fails on the bounding-box abstract, as it should (``make check-lef-fault``).

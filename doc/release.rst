@@ -20,7 +20,7 @@ Closed
 ------
 
 - Every check of ``signoff run --release`` passed or had nothing to judge, with nothing on the pending list.
-- The project's own scripts passed on the final database and netlist: L utilization, SLVT share, withdrawn macro, floorplan and scan targets, scan shift through all nine chains, the four-state reset check and the notch check of the L-shaped LEF.
+- The project's own scripts passed on the final database and netlist: L utilization, SLVT share, withdrawn macro, floorplan and scan targets, scan shift through all nine chains, the four-state reset check, the notch check of the L-shaped LEF, and the view check, which reads every view back and times the final netlist from the views at SS.
 - Every serious finding of :doc:`design_review` has a bench run, and those the bench can show have a planted fault that fails it. One form of R1 is equivalent to the design at every clock ratio that the specification allows, so no run can show it.
 - The outline is frozen at the figures of :doc:`spec` and no longer follows the netlist.
 - The figures of the whole run lie within 2% of runs/signoff.csv, which sign-off compared.
@@ -39,5 +39,7 @@ Not checked
 - SRAM timing, power and IR rest on the kit's typical-only SRAM model (with a 10% timing derate) and an assumed 3 mW per SRAM. Those figures are estimates.
 - Sign-off's DRC deck ran on the 107 of 532 windows that it samples. The other windows were not checked.
 - The kit has no antenna rules, so no antenna check had anything to judge.
+- The GDS holds the SRAMs as empty cells, because the kit has no SRAM layout. DRC and LVS took them as black boxes.
+- The SRAMs are not on the scan chains and have no self-test, so nothing here tests them.
 - No timing run of the NIC top with the views, and no flat timing of the block inside the top, was made. Hold margins of a few ps at FF need that check at the top.
 - The deadlock of two engines that drain to each other can only be shown at the NIC top (finding S2).

@@ -24,7 +24,7 @@ This is **release 1.0** of `rosefish_cre`, signed off by run R06: `make release`
 | SLVT share of instances | at most 35% | 23.7% of the final database |
 | Die area of the frozen outline | 49,650 to 49,700 um2 | 49,684.9 um2 (273.024 um by 181.98 um) |
 | Starting utilization of the L | 53% | 52.86% at the frozen outline, 55.9% as routed |
-| Standard cells | about 70,000 planned | 70,078 after synthesis, 79,036 as routed |
+| Standard cells | about 70,000 planned | 70,078 after synthesis (70,086 instances with the eight SRAMs), 79,036 as routed |
 
 SRAM timing rests on the kit's typical-only model with a 10% derate, so the timing figures are estimates in that respect. Power on the `workload` run is 72.6 mW at SS, also an estimate for the same reason. The first plan estimated 50,000 instances; the registers of the egress FIFO, the normalizer pipelines and the slices took the count to 70,078, and [doc/spec.rst](doc/spec.rst) now plans about 70,000.
 
@@ -39,13 +39,13 @@ The boundary leaves the NIC top these margins (run R06, `func` mode). [doc/integ
 | Output port, setup | `u_core_reset.sync_n` | `m_axis_tvalid` | +119.8 ps | SS |
 | Output port, hold | `m_axis_tdata[39]` register | `m_axis_tdata[39]` | +36.6 ps | FF |
 
-The whole run passes the locked limits, function (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), logic (size, equivalence, RTL match, structure, crossings), layout (placement, macros, grid, routing, power, IR), the DRC and LVS decks, timing (corners, parasitics, slack, clocks, sdc, constrained, exceptions, electrical), the goals, the record of runs/signoff.csv and the planted faults. The kit has no antenna rules, so `antenna` has nothing to judge. The DRC deck ran on the 107 windows that sign-off samples, so the die's other 425 windows were not checked. No view is committed, so `rebuilt` has nothing to judge. The project's own scripts pass on the final database and netlist: L utilization, SLVT share, withdrawn macro, floorplan and scan targets, scan shift through all nine chains, the four-state reset check, and the notch check of the L-shaped LEF (which fails, as it should, on the bounding-box abstract).
+The whole run passes the locked limits, function (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), logic (size, equivalence, RTL match, structure, crossings), layout (placement, macros, grid, routing, power, IR), the DRC and LVS decks, timing (corners, parasitics, slack, clocks, sdc, constrained, exceptions, electrical), the goals, the record of runs/signoff.csv and the planted faults. The kit has no antenna rules, so `antenna` has nothing to judge. The DRC deck ran on the 107 windows that sign-off samples, so the die's other 425 windows were not checked. No view is committed, so `rebuilt` has nothing to judge. The project's own scripts pass on the final database and netlist: L utilization, SLVT share, withdrawn macro, floorplan and scan targets, scan shift through all nine chains, the four-state reset check, the notch check of the L-shaped LEF (which fails, as it should, on the bounding-box abstract), and the view check, which reads the abstract, the three timing models, the netlist, the SPEF and both SDC files back and times the netlist at SS (it fails, as it should, on an abstract with a pin removed and on a changed input budget).
 
-Nothing is open in [signoff/pending](signoff/pending). Known gaps, each listed in the release notes: the ingress and ring pins are packed at two tracks rather than spread over their edges as first planned; no timing run of the NIC top with the views was made here.
+Nothing is open in [signoff/pending](signoff/pending). Known gaps, each listed in the release notes: the ingress and ring pins are packed at two tracks rather than spread over their edges as first planned; a change after routing costs a full detailed route, because this flow cannot yet keep the untouched wires; no timing run of the NIC top with the views was made here.
 
 ## Tools
 
-The project needs the machine's `signoff` command (version 1.6d), which is the sign-off: only its `SIGNOFF PASS` counts as signed off. It also needs OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
+The project needs the machine's `signoff` command (version 1.6d, installed under /opt/signoff and on the path), which is the sign-off: only its `SIGNOFF PASS` counts as signed off. It also needs OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and the ASAP7 platform. `FLOW_HOME` must name the flow's installation, whose `platforms/asap7` holds the kit, because `make platform` copies it from there. A build from a clean checkout uses 15 cores and up to about 33 GB of memory in detailed routing.
 
 ## Use
 
@@ -64,5 +64,6 @@ It runs `signoff run --only lock,design,bench,coverage,mutants,faults`, the refe
 | `make release` | the same with `--release`: the release faults too, and nothing may be open |
 | `make record` | re-records runs/signoff.csv; run it only after a change that moves the figures, and commit the file with the run record that explains the move |
 | `make picture` | redraws doc/floorplan.png from the final database |
+| `make check-views` | reads the views back as the NIC top would and times the final netlist from them (`make check-views-fault` shows it failing) |
 
 Each of `signoff`, `release` and `record` builds the views first, so on a new checkout it takes the whole flow.
