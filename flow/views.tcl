@@ -26,7 +26,7 @@ set ::clock_tree_built 1
 if {$mode eq "shift"} {
   read_sdc $constraints_dir/shift.sdc
   write_sdc -no_timestamp $view_dir/${top}_shift.sdc
-  return
+  exit 0
 }
 
 # TIMING MODEL
