@@ -111,7 +111,7 @@ The outline is a bounding box of 273.024 um by 181.98 um. Its upper-right corner
    * - SRAMs
      - eight, in one row from x = 64.53 um at y = 2.16 um, 84 um tall
 
-The pins are placed by the floorplan stage. The views stage writes the table below (reports/pins.txt), as shape centres in um. Pins on the left and notch edges are on M4, pins on the bottom edge on M5.
+The pins are placed by the floorplan stage. The views stage writes the table below (``pins.txt``). The edge column gives the coordinate of the edge, against which each pin shape lies, and the span gives the shape centres along the edge in um. Pins on the left and notch edges are on M4, pins on the bottom edge on M5.
 
 .. list-table::
    :header-rows: 1
@@ -134,11 +134,11 @@ The pins are placed by the floorplan stage. The views stage writes the table bel
      - M4
      - y = 108.156 to 120.348
    * - ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
-     - notch, x = 163.628
+     - notch, x = 163.728
      - M4
      - y = 103.932 to 115.932
    * - ``m_axis_tdata``
-     - notch, x = 163.628
+     - notch, x = 163.728
      - M4
      - y = 116.412 to 177.372
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``
@@ -154,7 +154,7 @@ The pins are placed by the floorplan stage. The views stage writes the table bel
      - M5
      - x = 60.924 to 62.652
 
-Signals route on M1 to M7 inside the L. M8 and M9 are the chip's, over the block too. Nothing of the block is drawn in the notch on any layer, so the NIC top may use all of it.
+Signals route on M1 to M7 inside the L. M8 and M9 are the chip's, over the block too. No cell, wire, strap or obstruction of the block lies in the notch, so the NIC top may use all of it. The GDS carries two marker shapes there: the die area on layer 235/0, which covers the whole bounding box, and the notch's placement blockage on layer 31/0, which the DEF reader writes and the kit's layer table does not name. Neither is a mask layer, and the NIC top drops both at the merge.
 
 Power and IR drop
 -----------------
@@ -174,7 +174,7 @@ The block has one supply, ``VDD`` at 0.63 V (SS) to 0.77 V (FF), and ground ``VS
    * - Strap width
      - 0.544 um on M7
    * - Extent
-     - the core's height left of the notch, and from the core's lower edge to the notch's lower edge (y = 99.9 um) under it
+     - y = 2.151 to 179.829 um left of the notch (15 straps of each net), and y = 2.151 to 99.828 um under it (10 straps of each net)
    * - Lower grid
      - M1 and M2 rails at 0.54 um, M5 straps at 5.4 um, M6 straps at 5.4 um
 
@@ -245,7 +245,7 @@ The corners are those of the kit's libraries. The SRAM has one typical view, whi
      - 0 C
      - ``asap7sc7p5t_*_LVT_FF`` and ``_SLVT_FF``
 
-The timing models are written with the ports undriven, so that the top counts its own drivers. A model written with the clock port driven would count that driver into every arc. The written SDC files keep the port budgets counted from the mean clock arrival, so each names, as ``-reference_pin``, the clock pin of the port register nearest that arrival. They serve flat timing of the final netlist. With the timing models the NIC top writes its own constraints at the block's ports, with the budgets of `Ports and budgets`_.
+The timing models are written with the ports undriven, so that the top counts its own drivers. A model written with the clock port driven would count that driver into every arc. The written SDC files keep the port budgets counted from the mean clock arrival, so each names, as ``-reference_pin``, the clock pin of the register whose arrival is nearest the mean over all registers (in R06 ``u_slice_3.read_data[97]$_DFF_P_/CLK`` for ``clk`` and ``u_ring_node.gen_working[1].range_value[8]$_DFF_P_/CLK`` for ``ring_clk``). Both files were written in sessions with only SS loaded, so the reference register sits at the mean at SS but 4.7 ps (TT) and 7.1 ps (FF) after it for ``clk``. Flat timing at FF with the written ``func`` SDC therefore reads the boundary margins up to 7 ps away from the table below (input hold 24.9 ps instead of 18.1 ps, ``m_axis_*`` hold 29.8 ps instead of 36.6 ps). They serve flat timing of the final netlist. With the timing models the NIC top writes its own constraints at the block's ports, with the budgets of `Ports and budgets`_.
 
 The SRAMs have no layout in the kit. The GDS holds each as an empty cell of its name, and the NIC top merges the SRAM layout. Sign-off's DRC and LVS took them as black boxes, checking their pins and the block's metal against their abstracts.
 
@@ -254,7 +254,7 @@ The project's view check (``make check-views``) reads the views back as the NIC 
 Clock and reset
 ~~~~~~~~~~~~~~~
 
-The requirements are those of `Clocks and resets`_. The NIC top balances its clock tree against the block's own insertion delay. Sign-off read the mean clock arrival at the port registers below (run R06), and the registers at ports lie within 45 ps of it.
+The requirements are those of `Clocks and resets`_. The NIC top balances its clock tree against the block's own insertion delay. The table gives the mean clock arrival over the block's registers (run R06), against which the port budgets are counted. Sign-off holds every port register within 45 ps of it, and the worst lies 29.3 ps away (``clk``, SS).
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +347,7 @@ The table gives the worst slack of each port group in ``func`` mode, with the bu
 
 - The worst setup path is internal, ``read_address[0]`` to ``u_flags.read_flags[5]`` at SS (+8.5 ps).
 - The worst hold path is internal, ``u_ingress.u_convert_0.gen_lane[2].field[4]`` to ``u_slice_2.contribution_reg[4]`` at FF (+1.6 ps).
-- At the AXI inputs, the worst setup is ``s_axis_tuser[17]`` into ``u_ingress.entries[5]`` at SS (+46.0 ps), so the NIC top may take up to 46 ps more than its 360 ps budget there, and no more. The worst input hold is ``ring_in_data[40]`` into ``ring_out_data[41]`` at FF (+11.0 ps).
+- At the AXI inputs, the worst setup is ``s_axis_tuser[17]`` into ``u_ingress.entries[5]`` at SS (+46.0 ps), so the NIC top may take up to 46 ps more than its 360 ps budget there, and no more. The worst AXI input hold is ``s_axis_tvalid`` into ``u_ingress.entry_full[0]`` at FF (+18.1 ps), and the worst input hold of the block is ``ring_in_data[40]`` into ``ring_out_data[41]`` at FF (+11.0 ps).
 - At the outputs, the worst setup is ``m_axis_tvalid`` at SS (+119.8 ps), from the core reset synchronizer, and the worst hold is ``m_axis_tdata[39]`` at FF (+36.6 ps).
 
 The margins hold for the stated driver and load only. Flat timing at the top can read hold inside the block a few ps worse than the block alone, so the small hold margins need a check there. No such run was made here.
@@ -390,6 +390,7 @@ Scan is inserted by the flow. Every flip-flop is swapped for its scan twin after
 
 - Capture is not constrained by a mode of its own. At the 10 ns test clock the ``func`` paths inside each clock domain have more than 9 ns of margin, but the paths between ``clk`` and ``ring_clk`` are timed only as bounded crossings. Patterns must therefore pulse the two clocks in separate capture cycles, or mask the flops that receive a crossing.
 - ``rst_n`` and ``ring_rst_n`` feed only the first flop of their synchronizers, which are scan flops on the chains. During shift their value does not matter, and in capture they are ordinary inputs.
+- The ``shift`` SDC holds ``scan_en`` high at its port. OpenSTA then takes the output of every clock gate as stopped, although the gate's test enable passes the clock, so ``shift`` mode times only 2,691 of the 13,744 scan stages, in sign-off and in the written SDC alike. The ``func`` mode, with ``scan_en`` low, times every scan input at 909 ps on the same clock tree. A probe with the ``func`` SDC on the final netlist and SPEF found all 13,744 scan inputs timed and the worst scan hold at +3.9 ps at FF (``u_slice_2.read_data[22]`` into ``u_slice_3.read_data[21]``), and a probe of ``shift`` with the case analysis on the scan flops' ``SE`` pins instead of the port gave +18.5 ps at SS, +10.1 ps at TT and +3.9 ps at FF. The case analysis is to move to the flop pins in the next release, which reruns the flow.
 - The SRAMs are not on the chains and have no built-in self-test. Nothing here tests them, so a memory test must be planned at the NIC top.
 
 Estimates and what was not checked
@@ -400,6 +401,7 @@ Estimates and what was not checked
 - The power figure (72.6 mW on the ``workload`` run) uses the typical SRAM view and is an estimate.
 - Sign-off's DRC deck runs on the windows that sign-off samples (107 of 532 in R05 and R06). The other windows were not checked.
 - The kit has no antenna rules, so no antenna check had anything to judge.
+- ``shift`` mode times 2,691 of the 13,744 scan stages, and the others only in ``func`` mode at 909 ps (see `Scan`_).
 - The timing models were read back by the project's view check only (pins and parsing). No top-level timing run with them was made here.
 - The deadlock of two engines that drain to each other cannot be shown by the block alone (see `Drains`_).
 

@@ -196,3 +196,43 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 79,036
      - 11,530 um2
      - :doc:`r05_clean_make`
+   * - R06
+     - global route, frozen outline
+     - +5.4 ps
+     - 0
+     - +10.0 ps
+     - 0
+     -
+     - 79,036
+     - 11,530 um2
+     - :doc:`r06_release`
+   * - R06
+     - detailed route, extracted
+     - -32.6 ps
+     - -103.6 ps
+     - +1.6 ps
+     -
+     - 0
+     - 79,036
+     - 11,530 um2
+     - :doc:`r06_release`
+   * - R06
+     - threshold-swap repair and final
+     - +8.5 ps
+     - 0
+     - +1.6 ps
+     -
+     - 0
+     - 79,036
+     - 11,530 um2
+     - :doc:`r06_release`
+   * - R06
+     - release sign-off run
+     - +8.5 ps
+     - 0
+     - +1.6 ps
+     -
+     - 0
+     - 79,036
+     - 11,530 um2
+     - :doc:`r06_release`

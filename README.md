@@ -8,12 +8,13 @@ The specification is [doc/spec.rst](doc/spec.rst), the port-level behaviour [doc
 
 ## Status
 
-This is **release 1.0** of `rosefish_cre`, signed off by run R06: `make release` in a fresh clone with an empty build folder ended with `SIGNOFF PASS rosefish_cre`, and the project's own scripts passed. The RTL is frozen at commit b6bf6b5, and the outline with it. The release commit and the run are recorded in [doc/release.rst](doc/release.rst) and [runs/r06_release.rst](runs/r06_release.rst). Run R06 took the frozen RTL to a routed, filled database, GDS and hand-off views, ran `signoff run signoff/rosefish_cre.toml --release` whole (both modes at SS, TT and FF, the locked limits, the goals, the committed figures of runs/signoff.csv and every planted fault) and then the project's own scripts. The table gives each target against that run.
+This is **release 1.0** of `rosefish_cre`, signed off by run R06: `make release` in a fresh clone with an empty build folder ended with `SIGNOFF PASS rosefish_cre`, and the project's own scripts passed. The RTL is frozen at commit b6bf6b5, and the outline with it. Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and flow are those of commit d8f01ad, at which R06 ran, and the later commits change only documents and run records. The release notes are [doc/release.rst](doc/release.rst) and the run record is [runs/r06_release.rst](runs/r06_release.rst). Run R06 took the frozen RTL to a routed, filled database, GDS and hand-off views, ran `signoff run signoff/rosefish_cre.toml --release` whole (both modes at SS, TT and FF, the locked limits, the goals, the committed figures of runs/signoff.csv and every planted fault) and then the project's own scripts. The table gives each target against that run.
 
 | Target | Limit | Measured (R06, release run) |
 |---|---|---|
 | Core period at SS, with 5% OCV | 909 ps | setup slack +8.5 ps (func, SS) |
 | Hold at SS, TT and FF | 0 ps | hold slack +1.6 ps (func, FF) |
+| Port budgets | 360 ps in and out on AXI, 4.5 ns on the ring | met at every corner, worst +46.0 ps beyond the input budget (`s_axis_tuser[17]`, SS) |
 | Port registers near the mean clock arrival | 45 ps | 29.3 ps (clk, SS) |
 | Clock slew at TT | 60 ps | 52.7 ps |
 | Slew at SS | 320 ps | 303.4 ps |
@@ -21,6 +22,7 @@ This is **release 1.0** of `rosefish_cre`, signed off by run R06: `make release`
 | Routing, DRC and LVS | clean | clean (the DRC deck ran on 107 of 532 windows, as sign-off samples them) |
 | Sequential-fragment throughput | 1.0 beat per cycle | 1.0000 (bench `workload`) |
 | Acceptance to store write-back | at most 7 cycles | 5 (bench `workload`) |
+| Withdrawn 256x256 macro | in no netlist or database | none found by the own check, which scans every file of the platform copy and the build folder, netlists and databases included |
 | SLVT share of instances | at most 35% | 23.7% of the final database |
 | Die area of the frozen outline | 49,650 to 49,700 um2 | 49,684.9 um2 (273.024 um by 181.98 um) |
 | Starting utilization of the L | 53% | 52.86% at the frozen outline, 55.9% as routed |
@@ -41,7 +43,7 @@ The boundary leaves the NIC top these margins (run R06, `func` mode). [doc/integ
 
 The whole run passes the locked limits, function (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), logic (size, equivalence, RTL match, structure, crossings), layout (placement, macros, grid, routing, power, IR), the DRC and LVS decks, timing (corners, parasitics, slack, clocks, sdc, constrained, exceptions, electrical), the goals, the record of runs/signoff.csv and the planted faults. The kit has no antenna rules, so `antenna` has nothing to judge. The DRC deck ran on the 107 windows that sign-off samples, so the die's other 425 windows were not checked. No view is committed, so `rebuilt` has nothing to judge. The project's own scripts pass on the final database and netlist: L utilization, SLVT share, withdrawn macro, floorplan and scan targets, scan shift through all nine chains, the four-state reset check, the notch check of the L-shaped LEF (which fails, as it should, on the bounding-box abstract), and the view check, which reads the abstract, the three timing models, the netlist, the SPEF and both SDC files back and times the netlist at SS (it fails, as it should, on an abstract with a pin removed and on a changed input budget).
 
-Nothing is open in [signoff/pending](signoff/pending). Known gaps, each listed in the release notes: the ingress and ring pins are packed at two tracks rather than spread over their edges as first planned; a change after routing costs a full detailed route, because this flow cannot yet keep the untouched wires; no timing run of the NIC top with the views was made here.
+Nothing is open in [signoff/pending](signoff/pending). Known gaps, each listed in the release notes: the ingress and ring pins are packed at two tracks rather than spread over their edges as first planned; `shift` mode times only 2,691 of the 13,744 scan stages, because the case analysis on the `scan_en` port stops the clock gates in OpenSTA (the `func` mode times every scan input at 909 ps, worst scan hold +3.9 ps at FF); a change after routing costs a full detailed route, because this flow cannot yet keep the untouched wires; no timing run of the NIC top with the views was made here.
 
 ## Tools
 
