@@ -1,7 +1,7 @@
 # Rosefish-CRE accumulator block, ASAP7, one flat level.
 kind = "block"
 kit = "asap7"
-cells = 100000                     # ceiling: twice the planned 50,000 instances
+cells = 100000                     # ceiling: twice the first plan of 50,000 instances (about 70,000 after synthesis)
 
 [limits]
 ir_drop_pct = 2.0                  # static drop per rail
