@@ -14,7 +14,9 @@ $(shell mkdir -p $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR))
 OPENROAD := openroad -no_init -exit
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 RELEASE := $(PLATFORM_DIR)/RELEASE
-COMMON := flow/common.tcl constraints/func.sdc constraints/shift.sdc $(RELEASE)
+# The shift-mode constraints feed no physical stage, only the views and
+# sign-off, so a change to them leaves the layout up to date.
+COMMON := flow/common.tcl constraints/func.sdc $(RELEASE)
 
 .PHONY: all platform release record own-checks picture synth floorplan place global-place cts route eco final views power-sources \
 	checks check-faults ci-flow ci signoff-early signoff clean
@@ -88,7 +90,7 @@ final: eco
 
 # HAND-OFF VIEWS
 views: final
-	@$(STAGE) views --in flow/views.sh flow/views.tcl flow/lef_l_shape.py $(COMMON) $(BUILD)/6_final.odb $(BUILD)/6_final.gds \
+	@$(STAGE) views --in flow/views.sh flow/views.tcl flow/lef_l_shape.py $(COMMON) constraints/shift.sdc $(BUILD)/6_final.odb $(BUILD)/6_final.gds \
 		--out $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/manifest.txt -- \
 		bash flow/views.sh
 
