@@ -8,7 +8,7 @@ What is seen at the ports and registers, cycle by cycle where it matters, is spe
 Element format
 --------------
 
-We hold each element as four signed 64-bit lanes (``LANES`` = 4 in ``cre_pkg``). Lane k is anchored at ``base + 52k``, where ``base`` is the window's base exponent. The top 12 bits of each lane therefore overlap the next lane and collect its carries. This is the redundant lane format of High-Precision Anchored Accumulators for Reproducible Floating-Point Summation (Lutz, Burgess, Hinds, ARITH 24, 2017), section Redundant HPA. Lanes convert and add independently, and no carry crosses a lane on the accumulate path. Carries move up one lane only when a word is folded in a sweep or a drain, which is the conversion to canonic form in Fast & Correct Floating-Point Addition with HPA (Burgess, Arm Research Summit, 2018), section HPA in SVE: other operations.
+The block holds each element as four signed 64-bit lanes (``LANES`` = 4 in ``cre_pkg``). Lane k is anchored at ``base + 52k``, where ``base`` is the window's base exponent. The top 12 bits of each lane therefore overlap the next lane and collect its carries. This is the redundant lane format of High-Precision Anchored Accumulators for Reproducible Floating-Point Summation (Lutz, Burgess, Hinds, ARITH 24, 2017), section Redundant HPA. Lanes convert and add independently, and no carry crosses a lane on the accumulate path. Carries move up one lane only when a word is folded in a sweep or a drain, which is the conversion to canonic form in Fast & Correct Floating-Point Addition with HPA (Burgess, Arm Research Summit, 2018), section HPA in SVE: other operations.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +98,7 @@ The store has two banks of 256 words. A word holds an element pair (2p, 2p+1), a
 
 A slice is macro m of bank 0, macro m of bank 1, and the two lane adders for those 128 bits. With four lanes there are four slices and eight macros.
 
-The kit's 256x256 macro is withdrawn from the release we build on. The release set-up copies the ASAP7 platform under ``build/`` without any of its views, and each bank is built from four 256x128 macros of the same depth instead of two 256x256 macros. The word and the latency in cycles are unchanged. No withdrawn macro may appear in any netlist or database, and one of our checks holds the output of each stage to that.
+The kit's 256x256 macro is withdrawn from the kit release that the design is built on. The release set-up copies the ASAP7 platform under ``build/`` without any of its views, and each bank is built from four 256x128 macros of the same depth instead of two 256x256 macros. The word and the latency in cycles are unchanged. No withdrawn macro may appear in any netlist or database, and one of the project's own checks holds the output of each stage to that.
 
 Accumulate pipeline
 -------------------
@@ -135,7 +135,7 @@ An operation granted at edge g therefore reads at g+1 and writes at g+4, a read-
 
 The distance must be odd. On a stream of consecutive pairs each bank is read at alternate edges, on one parity. An odd distance puts the write on the other parity, where the bank is idle, and ingress does not stall. With a distance of 4 (write at edge 6) the write of pair p falls on the edge at which pair p+4, in the same bank, reads another word. The write wins, and ingress would stall at each write, at half rate. A distance of 6 collides in the same way and would also miss the limit.
 
-If macro wire needs more time, the next legal schedule is read at edge 2 and write at edge 7, a distance of 5. It costs two more register stages on the macro paths and a bypass that reaches distance 5, and it uses the whole 7-cycle limit. We keep it as the fallback only.
+If macro wire needs more time, the next legal schedule is read at edge 2 and write at edge 7, a distance of 5. It costs two more register stages on the macro paths and a bypass that reaches distance 5, and it uses the whole 7-cycle limit. It stays the fallback only.
 
 Hazards and forwarding
 ----------------------
@@ -204,7 +204,7 @@ A drain or clear is a command in the ingress stream and is ordered behind all ea
 
 A drain slot is granted only when the egress FIFO has room for all of its beats, counting those still in the pipeline. The loop from that check through the read, the fold and the four normalizer stages into the FIFO takes about 12 cycles, and the FIFO has 16 entries. An FP64 drain therefore runs at one word a cycle while the transmit scheduler takes a beat a cycle, and a peer drain at one word every four cycles. Back-pressure on ``m_axis_tready`` slows a drain but never loses or reorders a beat.
 
-Because ingress is held for the whole drain, a drain may be commanded only when the transmit scheduler can take all of its beats without waiting for our ingress. Two engines that drain to each other would otherwise wait on each other's ingress and deadlock. The NIC meets this by reserving space in the transmit scheduler before it sends the command (see :doc:`integration`).
+Because ingress is held for the whole drain, a drain may be commanded only when the transmit scheduler can take all of its beats without waiting for this block's ingress. Two engines that drain to each other would otherwise wait on each other's ingress and deadlock. The NIC meets this by reserving space in the transmit scheduler before it sends the command (see :doc:`integration`).
 
 Reset and power-up
 ------------------
@@ -243,7 +243,7 @@ Configuration crosses to the core in a four-phase transfer.
 - The ring node lowers the request when it sees the acknowledge, and the core lowers the acknowledge when it sees the request low.
 - The committed copy does not change while a transfer is under way, and its bits need no synchronizers. A commit that arrives during a transfer is held as pending (``commit_pending``). When the transfer ends, the working copy at that moment is committed and a new transfer starts. Any number of commits during one transfer give one more transfer. The core always ends up with the last committed table.
 
-The core copies the table at least two core cycles after the request arrives. We bound the paths between the domains, and the paths from asynchronous inputs to their first flip-flops, to one core period (0.909 ns) with ``set_max_delay``, instead of cutting them. The held copy is then stable when it is taken.
+The core copies the table at least two core cycles after the request arrives. The constraints bound the paths between the domains, and the paths from asynchronous inputs to their first flip-flops, to one core period (0.909 ns) with ``set_max_delay``, instead of cutting them. The held copy is then stable when it is taken.
 
 Status crosses to the ring domain bit by bit, each through a two-flop synchronizer (``cre_sync``). Every bit that crosses (``core_in_reset``, ``core_ready``, ``bad_op``, ``window_miss``) is an independent level, and no value is assembled from several bits. Skew between the synchronizers therefore cannot produce a wrong reading. They follow the core by up to three ``ring_clk`` cycles.
 
@@ -273,7 +273,7 @@ Modes and DFT
      - 1
      - 40% of the period
 
-The design has full scan. Every flip-flop is a scan flop, in eight chains on ``clk`` (``scan_in[7:0]``) and one chain on ``ring_clk`` (``scan_in[8]``). The chains are declared in the RTL and stitched by location after placement. Clock gates come only from the ``cre_clock_gate`` wrapper, whose SE pin is tied to ``scan_en`` so that gated flops shift. Because resets are synchronous, a reset pin does not disturb shifting. The SRAMs are not scanned. A scan shift simulation through all nine chains is one of our checks.
+The design has full scan. Every flip-flop is a scan flop, in eight chains on ``clk`` (``scan_in[7:0]``) and one chain on ``ring_clk`` (``scan_in[8]``). The chains are declared in the RTL and stitched by location after placement. Clock gates come only from the ``cre_clock_gate`` wrapper, whose SE pin is tied to ``scan_en`` so that gated flops shift. Because resets are synchronous, a reset pin does not disturb shifting. The SRAMs are not scanned. A scan shift simulation through all nine chains is one of the project's own checks.
 
 Floorplan
 ---------
@@ -288,7 +288,7 @@ Utilization (cells and macros over the L) starts at 53% and fixes the outline. T
     H = sqrt(35,350 / 1.23) = 169.5 um,  W = 254.3 um
     notch = 101.7 um x 76.3 um,  bottom strip = 0.55 H = 93.2 um
 
-The plan first estimated about 50,000 instances. The first synthesis with ``LANES`` = 4 gave 61,734 instances (run R01), and the frozen RTL gives 70,078 standard cells. The estimate left out registers that the function needs: the egress FIFO (2,432 flip-flops), the normalizer pipelines (1,307) and the slices' six 128-bit registers (3,072), with the muxes and adders around them. The RTL changes up to the freeze account for the rest of the growth. We keep the function as it is and plan about 70,000 cells, against the limits' ceiling of 100,000.
+The plan first estimated about 50,000 instances. The first synthesis with ``LANES`` = 4 gave 61,734 instances (run R01), and the frozen RTL gives 70,078 standard cells. The estimate left out registers that the function needs: the egress FIFO (2,432 flip-flops), the normalizer pipelines (1,307) and the slices' six 128-bit registers (3,072), with the muxes and adders around them. The RTL changes up to the freeze account for the rest of the growth. The function stays as it is, and the plan is about 70,000 cells, against the limits' ceiling of 100,000.
 
 These outline figures were the pre-synthesis estimate. The frozen RTL synthesizes to 13,744 flip-flops and 10,285 um^2 of cells at scan-flop area (run R04), so the outline at RTL freeze is::
 
@@ -336,7 +336,7 @@ Above the macro row, left of the notch, the left column follows the data flow fr
 
 The ring node and the crossings sit in a column left of slice 0, near the ring pins at the bottom-left.
 
-The notch holds nothing of ours. It gets a hard placement blockage, no rows and routing obstructions on M1 to M7.
+The notch holds nothing of the block's. It gets a hard placement blockage, no rows and routing obstructions on M1 to M7.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -401,7 +401,7 @@ Power and IR drop
 
 For IR analysis each SRAM is taken at 3 mW at full rate, 24 mW (38 mA at 0.63 V) for the eight, on top of the cell power from the workload run at the SS corner. The static drop limit is 2% per rail, 12.6 mV at 0.63 V.
 
-The limit is the block's own drop, measured from the feed points where the chip's M8 straps cross our M7 straps. The chip's M8 straps run at a 40 um pitch per rail, VDD and VSS offset by 20 um. Between two straps of a rail no point is more than 20 um along M7 from a feed point. The drop in the chip's M8 and M9 grid adds to ours at the NIC top. The IR budget is therefore split between the levels, and :doc:`integration` gives the feed points to the NIC top.
+The limit is the block's own drop, measured from the feed points where the chip's M8 straps cross the block's M7 straps. The chip's M8 straps run at a 40 um pitch per rail, VDD and VSS offset by 20 um. Between two straps of a rail no point is more than 20 um along M7 from a feed point. The drop in the chip's M8 and M9 grid adds to the block's own at the NIC top. The IR budget is therefore split between the levels, and :doc:`integration` gives the feed points to the NIC top.
 
 Timing paths
 ------------

@@ -27,7 +27,7 @@ The first flat synthesis of the full RTL (``LANES`` = 4, flow/synth.tcl with ABC
 
 The flip-flops exceed the plan mainly through the egress FIFO (2,432), the normalizer pipelines (1,307) and the slices' six 128-bit registers (3,072). The flag store is 4,096 as planned.
 
-Lane count. Three lanes would remove one slice, two macros, a quarter of the flag-free datapath and about a quarter of the normalizer, which by our estimate (not synthesized) would bring the count to about 47,000, nearer the 50,000 estimate. We keep four lanes all the same. With three lanes the six macros give an outline whose 0.55 H bottom strip is lower than the 84 um macro (design review R5), and no three-lane floorplan has been drawn or reviewed. The size check allows 1.5 times the limits' 100,000 cells, so 61,734 is far inside it (R10). The count against the 50,000 estimate is reported in the README.
+Lane count. Three lanes would remove one slice, two macros, a quarter of the flag-free datapath and about a quarter of the normalizer, which by an estimate (not synthesized) would bring the count to about 47,000, nearer the 50,000 estimate. The design keeps four lanes all the same. With three lanes the six macros give an outline whose 0.55 H bottom strip is lower than the 84 um macro (design review R5), and no three-lane floorplan has been drawn or reviewed. The size check allows 1.5 times the limits' 100,000 cells, so 61,734 is far inside it (R10). The count against the 50,000 estimate is reported in the README.
 
 Outline. With scan flops the cell area becomes 9,289 um2, and cells plus macros at 53% of the L give 38,725 um2. With W = 1.5 H and the L at 0.82 W H, H is 177.4 um, snapped to the row grid at 177.66 um, and W is 266.54 um (flow/floorplan.tcl prints this derivation). The bottom strip, 0.55 H = 97.7 um, holds the 84 um macro row with 13.7 um to spare.
 

@@ -15,7 +15,7 @@ Run R04 is ``make`` from a clean build on the frozen RTL (commit d7d1525 for the
 Global route
 ------------
 
-In R03 the detailed router's first iteration left 29,376 markers, 17,088 of them on M2 and 6,780 on M3, while global routing had left M5 at 10% and M7 at 0.3% of their capacity. The global router saw M2 and M3 as roomier than the detailed router could use them, because its flat 0.25 derate ignores the pin access on M1 to M2 and the supply vias from M2 to M5 under every M5 strap. We derate the lower layers more (M2 0.55, M3 0.45, M4 0.35, M5 to M7 0.15), so that long wires are assigned upward before detailed routing.
+In R03 the detailed router's first iteration left 29,376 markers, 17,088 of them on M2 and 6,780 on M3, while global routing had left M5 at 10% and M7 at 0.3% of their capacity. The global router saw M2 and M3 as roomier than the detailed router could use them, because its flat 0.25 derate ignores the pin access on M1 to M2 and the supply vias from M2 to M5 under every M5 strap. The global-route stage derates the lower layers more (M2 0.55, M3 0.45, M4 0.35, M5 to M7 0.15), so that long wires are assigned upward before detailed routing.
 
 .. list-table::
    :header-rows: 1

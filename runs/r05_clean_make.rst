@@ -50,7 +50,7 @@ Global routing did not overflow, and the wire stayed at 869 mm. The detailed-rou
 Routing repair on the routed database
 -------------------------------------
 
-Before this run we tried the repair on R04's routed database instead: the extraction read into both corners, ``global_route -start_incremental``, ``repair_design`` (45 buffers in 38 nets), detailed placement with every other cell locked, the wires of the 83 touched nets removed, ``global_route -end_incremental`` and ``detailed_route``. The router again went over the whole block, at a slower pace than a route from scratch (10% in 6.6 minutes, 30% in 13.2 minutes with 760 markers, 31 GB), so it was stopped. A router run that keeps the untouched wires needs held nets written as special wires, and that is not built.
+Before this run, the repair was tried on R04's routed database instead: the extraction read into both corners, ``global_route -start_incremental``, ``repair_design`` (45 buffers in 38 nets), detailed placement with every other cell locked, the wires of the 83 touched nets removed, ``global_route -end_incremental`` and ``detailed_route``. The router again went over the whole block, at a slower pace than a route from scratch (10% in 6.6 minutes, 30% in 13.2 minutes with 760 markers, 31 GB), so it was stopped. A router run that keeps the untouched wires needs held nets written as special wires, and that is not built.
 
 Detailed route
 --------------

@@ -87,7 +87,7 @@ The checks that R05 could not judge are judged now. ``lock`` found the locked li
 
 ``frozen`` and ``levels`` do not apply to one flat block, the kit has no antenna rules, and no view is committed for ``rebuilt`` to compare.
 
-We also ran ``make signoff``, the run without ``--release``, in a second clone at d8f01ad with a copy of this build folder. Every stage was up to date except the GDS and the views, whose commands name the clone's folder. Their manifest matched this one except for the GDS, which has the same size and differs in 930 bytes. A GDS records the time of writing in every structure, and no geometric comparison of the two was made. It ended ``SIGNOFF PASS rosefish_cre: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with ``faults`` at 8 of 8 because the scan-link fault runs only with ``--release``, and its own scripts passed as well.
+``make signoff``, the run without ``--release``, was also run in a second clone at d8f01ad with a copy of this build folder. Every stage was up to date except the GDS and the views, whose commands name the clone's folder. Their manifest matched this one except for the GDS, which has the same size and differs in 930 bytes. A GDS records the time of writing in every structure, and no geometric comparison of the two was made. It ended ``SIGNOFF PASS rosefish_cre: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with ``faults`` at 8 of 8 because the scan-link fault runs only with ``--release``, and its own scripts passed as well.
 
 Own checks
 ----------
