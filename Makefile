@@ -18,7 +18,7 @@ RELEASE := $(PLATFORM_DIR)/RELEASE
 # sign-off, so a change to them leaves the layout up to date.
 COMMON := flow/common.tcl constraints/func.sdc $(RELEASE)
 
-.PHONY: all platform release record own-checks picture synth floorplan place global-place cts route eco final views power-sources \
+.PHONY: all platform release record own-checks picture synth floorplan place global-place cts route eco hold final views power-sources \
 	checks check-faults ci-flow ci signoff-early signoff clean
 
 all: final
@@ -79,9 +79,16 @@ eco: route
 		sh -c '$(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl'
 	@cat $(BUILD)/reports/5_eco.summary
 
+# ROUTED HOLD REPAIR (slower flavours on the failing paths; no wire moves)
+hold: eco
+	@$(STAGE) hold --in flow/eco_hold.tcl flow/hold_report.tcl flow/flavours.tcl $(COMMON) $(BUILD)/5_eco.odb \
+		$(BUILD)/5_route.spef --out $(BUILD)/5_hold.odb $(BUILD)/reports/5_hold_corners.txt -- \
+		sh -c '$(OPENROAD) flow/eco_hold.tcl && $(OPENROAD) flow/hold_report.tcl'
+	@cat $(BUILD)/reports/5_hold_corners.txt $(BUILD)/reports/5_hold.summary
+
 # FILL AND FINAL DATABASE
-final: eco
-	@$(STAGE) final --in flow/final.tcl $(COMMON) $(BUILD)/5_eco.odb --out $(BUILD)/6_final.odb $(BUILD)/6_final.v -- \
+final: hold
+	@$(STAGE) final --in flow/final.tcl flow/flavours.tcl $(COMMON) $(BUILD)/5_hold.odb --out $(BUILD)/6_final.odb $(BUILD)/6_final.v -- \
 		$(OPENROAD) flow/final.tcl
 	@$(STAGE) gds --in flow/gds.py $(BUILD)/6_final.def $(RELEASE) --out $(BUILD)/6_final.gds -- \
 		klayout -zz -rd platform=$(PLATFORM_DIR) -rd in_def=$(BUILD)/6_final.def \
@@ -90,7 +97,7 @@ final: eco
 
 # HAND-OFF VIEWS
 views: final
-	@$(STAGE) views --in flow/views.sh flow/views.tcl flow/lef_l_shape.py $(COMMON) constraints/shift.sdc $(BUILD)/6_final.odb $(BUILD)/6_final.gds \
+	@$(STAGE) views --in flow/views.sh flow/views.tcl flow/flavours.tcl flow/lef_l_shape.py $(COMMON) constraints/shift.sdc $(BUILD)/6_final.odb $(BUILD)/6_final.gds \
 		--out $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/manifest.txt -- \
 		bash flow/views.sh
 
@@ -176,27 +183,34 @@ own-checks: views
 	$(MAKE) --no-print-directory check-reset || failed=1; \
 	[ $$failed -eq 0 ]
 
-# Sign-off and the own scripts all run, and the target fails if any failed.
-# The whole run compares its figures with the committed runs/signoff.csv.
+# Sign-off and the own scripts all run, side by side (the own scripts'
+# output goes to build/own_checks.log and is printed after sign-off), and the
+# target fails if any failed. The whole run compares its figures with the
+# committed runs/signoff.csv.
+OWN_LOG := build/own_checks.log
 signoff: views
 	@failed=0; \
+	$(MAKE) --no-print-directory own-checks > $(OWN_LOG) 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || failed=1; \
-	$(MAKE) --no-print-directory own-checks || failed=1; \
+	wait $$own || failed=1; \
+	cat $(OWN_LOG); \
 	[ $$failed -eq 0 ]
 
 # The release run: the release bars, where nothing may be open, and the own
 # scripts.
 release: views
 	@failed=0; \
+	$(MAKE) --no-print-directory own-checks > $(OWN_LOG) 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --release || failed=1; \
-	$(MAKE) --no-print-directory own-checks || failed=1; \
+	wait $$own || failed=1; \
+	cat $(OWN_LOG); \
 	[ $$failed -eq 0 ]
 
 # Re-recording the main figures is deliberate: run it after a change that
 # moves them, and commit runs/signoff.csv with the run record that explains
-# the move.
+# the move. Nothing else runs beside it, so it takes 12 cores.
 record: views
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/record
+	signoff run $(SIGNOFF_CONFIG) -j 12 --record --out build/signoff/record
 
 clean:
 	rm -rf $(BUILD)

@@ -26,8 +26,11 @@ if {[catch {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
   read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
   read_lef $platform/lef/fakeram_256x128.lef
-  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* $platform/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*] {
+  # RVT cells come only from the routed hold repair.
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* $platform/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib* \
+    $platform/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*] {
     read_liberty $lib
   }
   read_liberty $platform/lib/NLDM/fakeram_256x128.lib

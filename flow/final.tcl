@@ -1,6 +1,7 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/flavours.tcl
 
-load_checkpoint 5_eco.odb
+load_routed_checkpoint 5_hold.odb {SS FF}
 set ::clock_tree_built 1
 read_constraints func
 
@@ -8,7 +9,8 @@ read_constraints func
 # Plain fillers only: decap cells placed after routing can break spacing to
 # the wires on M1. Each threshold flavour has its own, because the filler
 # continues the implant of its neighbours.
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 filler_placement $fillers
 global_connect
 check_placement -verbose
@@ -23,7 +25,7 @@ write_verilog -remove_cells $fillers $out_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
-foreach corner {slow fast} {
+foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/6_final.spef
 }
 

@@ -19,6 +19,7 @@ options.lefdef_config.lef_files = [
     f"{platform}/lef/asap7_tech_1x_201209.lef",
     f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
     f"{platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+    f"{platform}/lef/asap7sc7p5t_28_R_1x_220121a.lef",
     f"{platform}/lef/fakeram_256x128.lef",
 ]
 options.lefdef_config.read_lef_with_def = False
@@ -32,7 +33,8 @@ top_index = layout.cell(top).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
-for flavour in ("L", "SL"):
+# RVT cells come only from the routed hold repair.
+for flavour in ("L", "SL", "R"):
     layout.read(f"{platform}/gds/asap7sc7p5t_28_{flavour}_220121a.gds")
 
 result = pya.Layout()

@@ -9,7 +9,8 @@ out_png = globals()["out_png"]
 
 # CELL SIZES
 sizes = {}
-for lef in ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef"]:
+for lef in ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+            "fakeram_256x128.lef"]:
     macro = None
     with open(f"{platform}/lef/{lef}") as stream:
         for line in stream:

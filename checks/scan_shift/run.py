@@ -61,7 +61,9 @@ def read_cells(path):
 
 
 def cell_models(out_dir, cells):
-    libraries = sorted(glob.glob(LIBERTY.format(vt="LVT")) + glob.glob(LIBERTY.format(vt="SLVT")))
+    # RVT cells come only from the routed hold repair.
+    libraries = sorted(glob.glob(LIBERTY.format(vt="LVT")) + glob.glob(LIBERTY.format(vt="SLVT"))
+                       + glob.glob(LIBERTY.format(vt="RVT")))
     if len(libraries) < 10:
         raise CheckError(f"only {len(libraries)} SS Liberty files found, run make platform first")
     script = "".join(f"read_liberty -ignore_miss_func {library}\n" for library in libraries)
