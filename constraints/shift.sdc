@@ -21,8 +21,21 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # MODE
-# Shift mode holds the scan enable high, so every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the scan enable of every scan flop high, so that each takes
+# its scan input. The case analysis sits on the flops' SE pins, not on the
+# port: from the port it would also hold the clock gates' SE pins at 1, and
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so
+# the registers behind the gates would have no clock. The clock gates' SE
+# pins stay on the free scan_en input, which the tester holds high in shift.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+# The ring node's clock gates take scan_en across from the core clock, to
+# which its port budget is counted, so their checks on SE would be a crossing
+# that starts 4 ns into the period. The tester holds scan_en high through the
+# whole shift and changes it only with both clocks stopped, so there is no
+# transition to time there in this mode; held at 1 instead, SE would stop the
+# ring clock in OpenSTA, as above. The core clock's gates keep their checks
+# on SE, which time scan_en against its budget, setup and hold.
+set_disable_timing -from CLK -to SE [get_cells -filter "ref_name =~ ICG*" u_ring_node.*]
 
 # PORT ENVIRONMENT
 # A timing model would count the port drivers into its arcs (the clock

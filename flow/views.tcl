@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/flavours.tcl
 
 # One corner and one mode a session: with several corners loaded, a view takes
 # the slow corner's clock-to-output at the fast one too.
@@ -8,24 +9,29 @@ set view_dir $out_dir/views
 file mkdir $view_dir
 
 suppress_message STA 1212
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x128.lef
-foreach vt {LVT SLVT} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
-    read_liberty $lib
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_routed_views $corner
 read_db $out_dir/6_final.odb
+add_rvt_lef
 read_spef $out_dir/6_final.spef
 set ::clock_tree_built 1
+
+# Each mode's constraints are written in each corner's session, because the
+# port budgets count from the register at the mean clock arrival, which
+# differs from corner to corner. The first line names the corner.
+proc write_view_sdc {mode} {
+  set file $::view_dir/${::top}_${mode}_$::corner.sdc
+  write_sdc -no_timestamp $file.tmp
+  set channel [open $file w]
+  puts $channel "# Rosefish-CRE $mode mode at $::corner, written by flow/views.tcl in a session of the $::corner corner"
+  puts -nonewline $channel [read [open $file.tmp]]
+  close $channel
+  file delete $file.tmp
+}
 
 # SHIFT MODE SDC
 if {$mode eq "shift"} {
   read_sdc $constraints_dir/shift.sdc
-  write_sdc -no_timestamp $view_dir/${top}_shift.sdc
+  write_view_sdc shift
   exit 0
 }
 
@@ -74,6 +80,7 @@ foreach {group checks options} $groups {
 }
 close $channel
 puts [read [open $report_dir/boundary_$corner.txt]]
+write_view_sdc func
 
 # ABSTRACT, NETLIST, PARASITICS, GDS
 if {$corner eq "SS"} {
@@ -90,7 +97,6 @@ if {$corner eq "SS"} {
   set notch_file [open $out_dir/notch.txt w]
   puts $notch_file "$notch_x $notch_y"
   close $notch_file
-  write_sdc -no_timestamp $view_dir/${top}_func.sdc
 
   # PIN EDGES
   # One line a port group, with its span along the edge, for the integration

@@ -1,5 +1,7 @@
 set views $::env(VIEWS_DIR)
 set platform $::env(PLATFORM_DIR)
+set mode $::env(MODE)
+set corner $::env(CORNER)
 set top rosefish_cre
 set failed 0
 proc item {name ok detail} {
@@ -7,36 +9,67 @@ proc item {name ok detail} {
   if {!$ok} { set ::failed 1 }
 }
 
-# FLAT TIMING AT SS
-foreach vt {LVT SLVT} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
-    read_liberty $lib
+# FLAT TIMING AT ONE CORNER
+# The three threshold flavours of the kit that the layout may use; the kit
+# has two identical copies of the fast RVT SIMPLE library, and one is read.
+foreach vt {LVT SLVT RVT} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+    if {![string match *SIMPLE_RVT_FF_nldm_250407* $lib]} {
+      read_liberty $lib
+    }
   }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_verilog $views/$top.v
 link_design $top
 read_spef $views/$top.spef
-read_sdc $views/${top}_$::env(MODE).sdc
+set sdc $views/${top}_${mode}_$corner.sdc
+set header [gets [open $sdc]]
+item ${mode}_${corner}_sdc_corner [string match "* $mode mode at $corner,*" $header] "first line of [file tail $sdc]: $header"
+read_sdc $sdc
 
-# The functional session compares the worst setup slack with the views
-# stage's report. The shift session only reads its constraints.
-if {$::env(MODE) eq "shift"} {
-  item shift_sdc 1 "read on the final netlist, worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
-  puts "DONE netlist_shift"
+proc worst {min_max} {
+  return [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]]
+}
+
+# SHIFT MODE
+# Every scan stage, the scan input of each scan flop, must have a setup and a
+# hold check: a stage without one is left untimed for the NIC top.
+if {$mode eq "shift"} {
+  set stages 0
+  set untimed {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+    incr stages
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == SI"]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $hold] || ![string is double -strict $setup] || abs($hold) > 1e6 || abs($setup) > 1e6} {
+      lappend untimed [get_full_name $pin]
+    }
+  }
+  item shift_${corner}_stages [expr {$stages > 0 && [llength $untimed] == 0}] \
+    "[expr {$stages - [llength $untimed]}] of $stages scan stages timed, [llength $untimed] untimed[expr {[llength $untimed] ? ", first [lindex $untimed 0]" : ""}]"
+  item shift_${corner}_slack [expr {[worst max] >= 0 && [worst min] >= 0}] "worst setup [worst max] ps, worst hold [worst min] ps"
+  puts "DONE netlist_${mode}_$corner"
   exit 0
 }
+
+# FUNCTIONAL MODE
+# The worst setup slack read from the views must equal the views stage's
+# report of this corner.
 set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set expected ""
-foreach line [split [read [open $::env(BOUNDARY)]] "\n"] {
+set boundary $::env(BOUNDARY_DIR)/boundary_$corner.txt
+foreach line [split [read [open $boundary]] "\n"] {
   if {[regexp {^whole_block\s+setup\s+(-?[\d.]+)} $line -> value]} {
     set expected $value
   }
 }
 if {$expected eq ""} {
-  item func_setup 0 "no whole_block setup line in $::env(BOUNDARY)"
+  item func_${corner}_setup 0 "no whole_block setup line in $boundary"
 } else {
-  item func_setup [expr {abs($slack - $expected) <= 0.5}] \
+  item func_${corner}_setup [expr {abs($slack - $expected) <= 0.5}] \
     "worst setup slack [format %.1f $slack] ps from the views, [format %.1f $expected] ps in the views stage's report"
 }
-puts "DONE netlist_func"
+item func_${corner}_slack [expr {[worst max] >= 0 && [worst min] >= 0}] "worst setup [worst max] ps, worst hold [worst min] ps"
+puts "DONE netlist_${mode}_$corner"

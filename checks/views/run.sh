@@ -19,17 +19,26 @@ VIEWS_DIR=$views WORK_DIR=$work openroad -no_init -no_splash -threads 4 -exit "$
 grep -E '^(PASS|FAIL) ' "$work/abstract.log" || true
 
 # NETLIST, PARASITICS AND CONSTRAINTS
+# One session for each mode and corner, side by side; each reads the SDC
+# file written for its corner.
+sessions=""
 for mode in func shift; do
-  MODE=$mode VIEWS_DIR=$views BOUNDARY=$boundary sta -no_init -no_splash -threads 4 -exit "$here/netlist.tcl" \
-    > "$work/netlist_$mode.log" 2>&1 || true
-  grep -E '^(PASS|FAIL) ' "$work/netlist_$mode.log" || true
+  for corner in SS TT FF; do
+    MODE=$mode CORNER=$corner VIEWS_DIR=$views BOUNDARY_DIR=$(dirname "$boundary") \
+      sta -no_init -no_splash -threads 2 -exit "$here/netlist.tcl" > "$work/netlist_${mode}_$corner.log" 2>&1 &
+    sessions+=" netlist_${mode}_$corner"
+  done
+done
+wait
+for log in $sessions; do
+  grep -E '^(PASS|FAIL|REPORT) ' "$work/$log.log" || true
 done
 
 # VERDICT
 # Each session ends with its own closing line, so a crash or an error before
 # it counts as a failure.
 failed=0
-for log in abstract netlist_func netlist_shift; do
+for log in abstract $sessions; do
   if ! grep -q "^DONE $log" "$work/$log.log"; then
     echo "FAIL views: the $log session did not finish, see $work/$log.log"
     grep -m3 -E 'Error|ERROR' "$work/$log.log" || true

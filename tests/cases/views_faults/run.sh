@@ -44,14 +44,43 @@ expect_fail lef_pin lef_pins
 
 # INPUT BUDGET CHANGED IN THE WRITTEN CONSTRAINTS
 copy_views sdc_budget
-rm "$work/sdc_budget/rosefish_cre_func.sdc"
-python3 - "$views/rosefish_cre_func.sdc" "$work/sdc_budget/rosefish_cre_func.sdc" <<'PY'
+rm "$work/sdc_budget/rosefish_cre_func_SS.sdc"
+python3 - "$views/rosefish_cre_func_SS.sdc" "$work/sdc_budget/rosefish_cre_func_SS.sdc" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 text, count = re.subn(r"(set_input_delay )360(\.0+)?( .*-max .*s_axis_tuser)", r"\g<1>900\3", text)
 assert count > 0, "no s_axis_tuser input delay of 360 in the constraints"
 open(sys.argv[2], "w").write(text)
 PY
-expect_fail sdc_budget func_setup
+expect_fail sdc_budget func_SS_setup
+
+# SHIFT CONSTRAINTS OF RELEASE 1.0
+# Release 1.0 held scan_en high on the port, which also holds the clock
+# gates' SE pins and leaves the registers behind them without a clock.
+copy_views shift_port_case
+rm "$work/shift_port_case/rosefish_cre_shift_SS.sdc"
+python3 - "$views/rosefish_cre_shift_SS.sdc" "$work/shift_port_case/rosefish_cre_shift_SS.sdc" <<'PY'
+import sys
+lines = open(sys.argv[1]).read().split("\n")
+kept = [line for line in lines if not line.startswith("set_case_analysis 1 ")]
+assert len(kept) < len(lines), "no case analysis on the scan enables in the shift constraints"
+kept.append("set_case_analysis 1 [get_ports {scan_en}]")
+open(sys.argv[2], "w").write("\n".join(kept) + "\n")
+PY
+expect_fail shift_port_case shift_SS_stages
+
+# SHIFT CONSTRAINTS WITHOUT THE RING GATES' EXCEPTION
+# Without it, scan_en reaches the ring node's clock gates as a crossing that
+# starts at its 4 ns port budget, against the crossings' bound of 909 ps.
+copy_views shift_ring_gates
+rm "$work/shift_ring_gates/rosefish_cre_shift_SS.sdc"
+python3 - "$views/rosefish_cre_shift_SS.sdc" "$work/shift_ring_gates/rosefish_cre_shift_SS.sdc" <<'PY'
+import sys
+lines = open(sys.argv[1]).read().split("\n")
+kept = [line for line in lines if not line.startswith("set_disable_timing")]
+assert len(kept) < len(lines), "no set_disable_timing in the shift constraints"
+open(sys.argv[2], "w").write("\n".join(kept) + "\n")
+PY
+expect_fail shift_ring_gates shift_SS_slack
 
 exit $failed
