@@ -5,12 +5,12 @@ rosefish_cre,cell_area_um2,11530.3
 rosefish_cre,core_area_um2,47738
 rosefish_cre,die_area_um2,49684.9
 rosefish_cre,excepted_endpoints,804
-rosefish_cre,exceptions,14
-rosefish_cre,hold_slack_ns,0.001564
+rosefish_cre,exceptions,15
+rosefish_cre,hold_slack_ns,0.008009
 rosefish_cre,max_delays_ns,0.909
 rosefish_cre,period_ns,0.909
-rosefish_cre,power_mw,72.5698
+rosefish_cre,power_mw,72.5659
 rosefish_cre,setup_slack_ns,0.008468
 rosefish_cre,synth_cells,70078
-rosefish_cre,timed_endpoints,57868
+rosefish_cre,timed_endpoints,57980
 rosefish_cre,wire_length_um,710756
