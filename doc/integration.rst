@@ -53,7 +53,7 @@ Ports and budgets
 
 Both budgets of a port are counted from the block's mean clock arrival at its registers. The NIC top owns the 360 ps outside the block on each AXI port, and the block owns the rest of the 909 ps period less uncertainty. On the ring the split is 4.5 ns each way within the 10 ns period. In ``shift`` mode every port gets 40% of the 10 ns period. The minimum delay of 0 ps means that the NIC top may deliver an input at the mean clock arrival at the earliest, and that the block's hold margins below are counted from there. In ``func`` mode ``scan_en`` is held low by case analysis.
 
-We time each input, ``clk`` and ``ring_clk`` included, as driven by a ``BUFx4_ASAP7_75t_L`` and each output as loaded with 10 fF. A weaker driver or a heavier load at the NIC top needs the block's timing checked again with the real figures. Every output is driven from a flip-flop, except that ``s_axis_tready`` and ``m_axis_tvalid`` are also forced low by the synchronized core reset.
+The block times each input, ``clk`` and ``ring_clk`` included, as driven by a ``BUFx4_ASAP7_75t_L`` and each output as loaded with 10 fF. A weaker driver or a heavier load at the NIC top needs the block's timing checked again with the real figures. Every output is driven from a flip-flop, except that ``s_axis_tready`` and ``m_axis_tvalid`` are also forced low by the synchronized core reset.
 
 Clocks and resets
 -----------------
@@ -213,9 +213,9 @@ Views
    * - ``rosefish_cre.spef``
      - parasitics extracted from the final layout, for flat timing
      - one extraction with the kit's ``rcx_patterns.rules``, which sign-off reads at every corner
-   * - ``rosefish_cre_func.sdc``, ``rosefish_cre_shift.sdc``
-     - the block's constraints of each mode, as written by OpenSTA, for flat timing with the netlist
-     - ``func`` and ``shift``
+   * - ``rosefish_cre_func_SS.sdc``, ``_func_TT.sdc``, ``_func_FF.sdc``, ``rosefish_cre_shift_SS.sdc``, ``_shift_TT.sdc``, ``_shift_FF.sdc``
+     - the block's constraints of each mode, as written by OpenSTA, for flat timing with the netlist at the corner that the file names
+     - ``func`` and ``shift``, each written in a session with only that corner loaded; the first line names mode and corner
    * - ``pins.txt``, ``boundary_SS.txt``, ``_TT.txt``, ``_FF.txt``
      - the pin table and the boundary margins of this section
      - ``func`` at each corner
@@ -223,7 +223,7 @@ Views
      - the chain order, flop by flop
      - ``shift``
 
-The corners are those of the kit's libraries. The SRAM has one typical view, which serves every corner with the derate given under `Estimates and what was not checked`_.
+The corners are those of the kit's libraries. RVT cells come only from the routed hold repair, which slows cells on short paths (51 in run R07). The kit ships two copies of the fast RVT ``SIMPLE`` library (``_211120`` and ``_250407``) with the same content, and the flow reads the first. The SRAM has one typical view, which serves every corner with the derate given under `Estimates and what was not checked`_.
 
 .. list-table::
    :header-rows: 1
@@ -235,26 +235,26 @@ The corners are those of the kit's libraries. The SRAM has one typical view, whi
    * - SS
      - 0.63 V
      - 100 C
-     - ``asap7sc7p5t_*_LVT_SS`` and ``_SLVT_SS``
+     - ``asap7sc7p5t_*_LVT_SS``, ``_SLVT_SS`` and ``_RVT_SS``
    * - TT
      - 0.70 V
      - 25 C
-     - ``asap7sc7p5t_*_LVT_TT`` and ``_SLVT_TT``
+     - ``asap7sc7p5t_*_LVT_TT``, ``_SLVT_TT`` and ``_RVT_TT``
    * - FF
      - 0.77 V
      - 0 C
-     - ``asap7sc7p5t_*_LVT_FF`` and ``_SLVT_FF``
+     - ``asap7sc7p5t_*_LVT_FF``, ``_SLVT_FF`` and ``_RVT_FF``
 
-The timing models are written with the ports undriven, so that the top counts its own drivers. A model written with the clock port driven would count that driver into every arc. The written SDC files keep the port budgets counted from the mean clock arrival, so each names, as ``-reference_pin``, the clock pin of the register whose arrival is nearest the mean over all registers (in R06 ``u_slice_3.read_data[97]$_DFF_P_/CLK`` for ``clk`` and ``u_ring_node.gen_working[1].range_value[8]$_DFF_P_/CLK`` for ``ring_clk``). Both files were written in sessions with only SS loaded, so the reference register sits at the mean at SS but 4.7 ps (TT) and 7.1 ps (FF) after it for ``clk``. Flat timing at FF with the written ``func`` SDC therefore reads the boundary margins up to 7 ps away from the table below (input hold 24.9 ps instead of 18.1 ps, ``m_axis_*`` hold 29.8 ps instead of 36.6 ps). They serve flat timing of the final netlist. With the timing models the NIC top writes its own constraints at the block's ports, with the budgets of `Ports and budgets`_.
+The timing models are written with the ports undriven, so that the top counts its own drivers. A model written with the clock port driven would count that driver into every arc. The written SDC files keep the port budgets counted from the mean clock arrival, so each names, as ``-reference_pin``, the clock pin of the register whose arrival is nearest the mean over all registers. That register differs from corner to corner, so each mode's SDC is written in each corner's session and names its corner in the file name and in its first line. In run R07 the reference for ``clk`` is ``u_slice_3.read_data[97]$_DFF_P_/CLK`` at SS, ``u_egress.entries[2109]$_DFF_P_/CLK`` at TT and ``u_flags.gen_group[18].gen_word[0].flags_b[6]$_DFFE_PP_/CLK`` at FF; for ``ring_clk`` it is ``u_ring_node.gen_working[1].range_value[8]$_DFF_P_/CLK``, ``u_ring_node.gen_working[1].range_value[5]$_DFF_P_/CLK`` and ``u_ring_node.gen_working[3].range_value[4]$_DFF_P_/CLK``. Flat timing of the final netlist at a corner reads that corner's file; release 1.0 wrote both files at SS only, which put the reference up to 7.1 ps off the mean at FF. They serve flat timing of the final netlist. With the timing models the NIC top writes its own constraints at the block's ports, with the budgets of `Ports and budgets`_.
 
 The SRAMs have no layout in the kit. The GDS holds each as an empty cell of its name, and the NIC top merges the SRAM layout. Sign-off's DRC and LVS took them as black boxes, checking their pins and the block's metal against their abstracts.
 
-The project's view check (``make check-views``) reads the views back as the NIC top would. It reads the abstract with a copy of the kit's technology LEF that defines the OVERLAP layer, and checks the macro's class, size, L outline and pins. It reads each timing model and compares its pins with the abstract's. It then times the final netlist with the SPEF and the written ``func`` SDC at SS, which must give the worst setup slack of ``boundary_SS.txt`` within 0.5 ps, and reads the ``shift`` SDC on the same netlist. ``make check-views-fault`` shows the check failing on an abstract with a pin removed and on constraints with a changed input budget.
+The project's view check (``make check-views``) reads the views back as the NIC top would. It reads the abstract with a copy of the kit's technology LEF that defines the OVERLAP layer, and checks the macro's class, size, L outline and pins. It reads each timing model and compares its pins with the abstract's. It then times the final netlist with the SPEF and each of the six SDC files at its own corner, one session each. Each file's first line must name its mode and corner. With the ``func`` files the worst setup slack must equal that of the corner's boundary report within 0.5 ps. With the ``shift`` files every scan input of the 13,744 scan flops must have a setup and a hold check, and the check counts those without one. In both modes the worst setup and hold slack must not be negative. ``make check-views-fault`` shows the check failing on an abstract with a pin removed, on constraints with a changed input budget, on release 1.0's ``shift`` constraints (2,685 of 13,744 scan stages timed on the R07 views) and on ``shift`` constraints without the ring gates' exception of `Scan`_.
 
 Clock and reset
 ~~~~~~~~~~~~~~~
 
-The requirements are those of `Clocks and resets`_. The NIC top balances its clock tree against the block's own insertion delay. The table gives the mean clock arrival over the block's registers (run R06), against which the port budgets are counted. Sign-off holds every port register within 45 ps of it, and the worst lies 29.3 ps away (``clk``, SS).
+The requirements are those of `Clocks and resets`_. The NIC top balances its clock tree against the block's own insertion delay. The table gives the mean clock arrival over the block's registers (runs R06 and R07, unchanged by the hold repair), against which the port budgets are counted. Sign-off holds every port register within 45 ps of it, and the worst lies 29.3 ps away (``clk``, SS).
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +275,7 @@ The requirements are those of `Clocks and resets`_. The NIC top balances its clo
 Boundary margins
 ~~~~~~~~~~~~~~~~
 
-The table gives the worst slack of each port group in ``func`` mode, with the budgets of `Ports and budgets`_ and the port environment stated there (run R06, views stage, one corner loaded at a time). The whole block's worst paths are listed for comparison. They are the same paths and figures that sign-off reported.
+The table gives the worst slack of each port group in ``func`` mode, with the budgets of `Ports and budgets`_ and the port environment stated there (run R07, views stage, one corner loaded at a time). The whole block's worst paths are listed for comparison. They are the same paths and figures that sign-off reported.
 
 .. list-table::
    :header-rows: 1
@@ -292,20 +292,20 @@ The table gives the worst slack of each port group in ``func`` mode, with the bu
      - 46.0 ps
      - 173.7 ps
      - 246.6 ps
-     - 43.9 ps
-     - 26.3 ps
-     - 18.1 ps
+     - 49.2 ps
+     - 29.2 ps
+     - 19.8 ps
    * - ``s_axis_tready``
-     - 299.2 ps
-     - 360.9 ps
-     - 393.0 ps
+     - 285.7 ps
+     - 352.7 ps
+     - 388.4 ps
      - 118.4 ps
      - 78.2 ps
      - 53.9 ps
    * - ``m_axis_*`` outputs
-     - 119.8 ps
-     - 215.1 ps
-     - 264.7 ps
+     - 103.8 ps
+     - 205.6 ps
+     - 259.3 ps
      - 79.8 ps
      - 53.6 ps
      - 36.6 ps
@@ -342,20 +342,20 @@ The table gives the worst slack of each port group in ``func`` mode, with the bu
      - 173.7 ps
      - 246.6 ps
      - 18.5 ps
-     - 10.1 ps
-     - 1.6 ps
+     - 13.1 ps
+     - 8.0 ps
 
 - The worst setup path is internal, ``read_address[0]`` to ``u_flags.read_flags[5]`` at SS (+8.5 ps).
-- The worst hold path is internal, ``u_ingress.u_convert_0.gen_lane[2].field[4]`` to ``u_slice_2.contribution_reg[4]`` at FF (+1.6 ps).
-- At the AXI inputs, the worst setup is ``s_axis_tuser[17]`` into ``u_ingress.entries[5]`` at SS (+46.0 ps), so the NIC top may take up to 46 ps more than its 360 ps budget there, and no more. The worst AXI input hold is ``s_axis_tvalid`` into ``u_ingress.entry_full[0]`` at FF (+18.1 ps), and the worst input hold of the block is ``ring_in_data[40]`` into ``ring_out_data[41]`` at FF (+11.0 ps).
-- At the outputs, the worst setup is ``m_axis_tvalid`` at SS (+119.8 ps), from the core reset synchronizer, and the worst hold is ``m_axis_tdata[39]`` at FF (+36.6 ps).
+- The worst hold path is internal, ``u_egress.u_normalize_1.lower_set[1783]`` to ``u_egress.u_normalize_1.shift_step[22]`` at FF (+8.0 ps). At SS and TT it is the scan link from ``u_slice_1.history_1[39]`` to ``u_slice_1.sum[43]`` (+18.5 and +13.1 ps).
+- At the AXI inputs, the worst setup is ``s_axis_tuser[17]`` into ``u_ingress.entries[5]`` at SS (+46.0 ps), so the NIC top may take up to 46 ps more than its 360 ps budget there, and no more. The worst AXI input hold is ``s_axis_tdata[15]`` into ``u_ingress.entries[65]`` at FF (+19.8 ps), and the worst input hold of the block is ``ring_in_data[40]`` into ``ring_out_data[41]`` at FF (+11.0 ps).
+- At the outputs, the worst setup is ``m_axis_tvalid`` at SS (+103.8 ps), from the core reset synchronizer, and the worst hold is ``m_axis_tdata[39]`` at FF (+36.6 ps).
 
-The margins hold for the stated driver and load only. Flat timing at the top can read hold inside the block a few ps worse than the block alone, so the small hold margins need a check there. No such run was made here.
+The margins hold for the stated driver and load only. Flat timing of a block inside its top has read hold 4 to 6 ps worse than the block alone (sign-off's closing notes), so release 1.1 keeps at least +6 ps of hold inside the block at every corner in both modes: +18.5, +13.1 and +8.0 ps at SS, TT and FF in run R07. No flat timing of the block inside the NIC top was run here, so that allowance is the notes' figure, not a measurement of this top.
 
 IR drop
 ~~~~~~~
 
-Run R06 read 1.53% on VDD and 1.69% on VSS against the block's limit of 2%, from the feed points of `Power and IR drop`_ held at the supply (estimates, because each SRAM is taken at the assumed 3 mW). The drop in the chip's own M8 and M9 grid adds to this at the NIC top, so the top's grid budget must leave room for up to 2% inside the block.
+Runs R06 and R07 read 1.53% on VDD and 1.69% on VSS against the block's limit of 2%, from the feed points of `Power and IR drop`_ held at the supply (estimates, because each SRAM is taken at the assumed 3 mW). The drop in the chip's own M8 and M9 grid adds to this at the NIC top, so the top's grid budget must leave room for up to 2% inside the block.
 
 Scan
 ~~~~
@@ -386,11 +386,13 @@ Scan is inserted by the flow. Every flip-flop is swapped for its scan twin after
      - 468
      - as shifted in
 
-``scan_en`` high selects shift. The ``shift`` SDC runs both clocks at 10 ns with ``scan_en`` held high by case analysis, and budgets 4 ns on every port. The chain order, flop by flop, is ``scan_chains.txt`` among the views. The project's scan shift check (``make check-scan``) simulates a shift through every chain of the final netlist.
+``scan_en`` high selects shift. The ``shift`` SDC runs both clocks at 10 ns with the scan enable of every scan flop held high by case analysis, and budgets 4 ns on every port. The chain order, flop by flop, is ``scan_chains.txt`` among the views. The project's scan shift check (``make check-scan``) simulates a shift through every chain of the final netlist.
 
 - Capture is not constrained by a mode of its own. At the 10 ns test clock the ``func`` paths inside each clock domain have more than 9 ns of margin, but the paths between ``clk`` and ``ring_clk`` are timed only as bounded crossings. Patterns must therefore pulse the two clocks in separate capture cycles, or mask the flops that receive a crossing.
 - ``rst_n`` and ``ring_rst_n`` feed only the first flop of their synchronizers, which are scan flops on the chains. During shift their value does not matter, and in capture they are ordinary inputs.
-- The ``shift`` SDC holds ``scan_en`` high at its port. OpenSTA then takes the output of every clock gate as stopped, although the gate's test enable passes the clock, so ``shift`` mode times only 2,691 of the 13,744 scan stages, in sign-off and in the written SDC alike. The ``func`` mode, with ``scan_en`` low, times every scan input at 909 ps on the same clock tree. A probe with the ``func`` SDC on the final netlist and SPEF found all 13,744 scan inputs timed and the worst scan hold at +3.9 ps at FF (``u_slice_2.read_data[22]`` into ``u_slice_3.read_data[21]``), and a probe of ``shift`` with the case analysis on the scan flops' ``SE`` pins instead of the port gave +18.5 ps at SS, +10.1 ps at TT and +3.9 ps at FF. The case analysis is to move to the flop pins in the next release, which reruns the flow.
+- The ``shift`` SDC holds the ``SE`` pin of each of the 13,744 scan flops at 1, not the ``scan_en`` port. Held at the port, the constant also reached the 130 clock gates' ``SE`` pins, and OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at 1, so in release 1.0 the written ``shift`` SDC left the registers behind the gates without a clock: read on the final netlist, it timed 2,691 of the 13,744 scan stages (2,685 on the R07 views). The ``shift`` SDC of release 1.1 times all 13,744 scan stages at SS, TT and FF (run R07, view check), with worst ``shift`` hold of +18.5, +13.1 and +8.0 ps.
+- The clock gates keep ``scan_en`` as a free input, as the tester drives it. The 112 gates of ``clk`` time it as data against its 4 ns port budget, setup and hold. The 18 gates of the ring node would see it as a crossing from ``clk`` that starts 4 ns into the period, against the crossings' bound of 909 ps, although ``scan_en`` stays high through the shift and changes only with both clocks stopped. Their check of ``SE`` against ``CLK`` is therefore disabled in ``shift`` mode (``set_disable_timing``), with the reason in the SDC. The NIC top's own ``shift`` constraints need the same treatment or the case analysis on the flop pins.
+- Sign-off's ``shift`` mode was not short of stages in release 1.0. Its own reports of the R06 database (``timing/shift/CORNER/sta.tsv`` of the ``make signoff`` run in R06's second clone) list setup and hold slack at all 13,744 scan inputs, 13,543 data inputs and 130 clock-gate enables at each corner, the same endpoints as in ``func`` mode, because sign-off times registers behind such gates itself. The gap was in the written SDC that the NIC top reads with OpenSTA.
 - The SRAMs are not on the chains and have no built-in self-test. Nothing here tests them, so a memory test must be planned at the NIC top.
 
 Estimates and what was not checked
@@ -399,9 +401,8 @@ Estimates and what was not checked
 - The SRAM has a typical timing view only. Sign-off times it at every corner from that view with a 10% derate, so every path through an SRAM, and the boundary margins that involve one, are estimates.
 - The IR analysis takes each SRAM at an assumed 3 mW at full rate, so the IR figures are estimates.
 - The power figure (72.6 mW on the ``workload`` run) uses the typical SRAM view and is an estimate.
-- Sign-off's DRC deck runs on the windows that sign-off samples (107 of 532 in R05 and R06). The other windows were not checked.
+- Sign-off's DRC deck runs on the windows that sign-off samples (107 of 532 in R05, R06 and R07). The other windows were not checked.
 - The kit has no antenna rules, so no antenna check had anything to judge.
-- ``shift`` mode times 2,691 of the 13,744 scan stages, and the others only in ``func`` mode at 909 ps (see `Scan`_).
 - The timing models were read back by the project's view check only (pins and parsing). No top-level timing run with them was made here.
 - The deadlock of two engines that drain to each other cannot be shown by the block alone (see `Drains`_).
 

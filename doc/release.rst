@@ -1,5 +1,113 @@
-Rosefish-CRE release 1.0
-========================
+Rosefish-CRE releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 is the commit tagged ``v1.1``. It keeps everything that release 1.0 handed to the NIC top: the RTL frozen at b6bf6b5, the outline, the pins, the port budgets and the function. It changes the timing hand-off where the NIC top, reading it, would have fallen short, and the change is one run, R07 (runs/r07_release_1_1.rst): ``make release`` in a fresh clone with an empty build folder at 4602fed; the later commits change only documents and run records. Sign-off ended::
+
+   SIGNOFF PASS rosefish_cre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Hold margin for flat timing. Flat timing of a block inside its top has read hold 4 to 6 ps worse than the block alone (sign-off's closing notes), and release 1.0 kept only +1.6 ps at FF. Every one of the 19 endpoints under +6 ps at FF in R06 was a path whose capturing register is clocked 28 to 83 ps after its launching register, with 205 ps or more of setup slack at SS. A new flow stage repairs hold on the routed database with the extracted parasitics, which equal sign-off's, by swapping cells on the failing paths for a slower flavour of the same outline and pins (SLVT to LVT, LVT to RVT). No buffer is added and no wire moves. The clock tree was not rebuilt (see Open in 1.1).
+- Shift-mode SDC. Release 1.0 held ``scan_en`` high at its port in ``shift`` mode. OpenSTA then passes no rising edge through a clock gate whose ``SE`` is held at 1, so the written ``shift`` SDC, read on the final netlist, timed only 2,691 of the 13,744 scan stages. Release 1.1 holds the scan flops' ``SE`` pins instead, and the ring node's 18 clock gates skip their ``SE`` check in ``shift`` mode, where ``scan_en`` would otherwise be timed as a crossing from its 4 ns port budget. constraints/shift.sdc now feeds only the views and sign-off, so a change to it no longer reruns the flow.
+- SDC views at each corner. Release 1.0 wrote both SDC files in SS sessions, so at TT and FF their reference register lay up to 7.1 ps off the mean clock arrival. Each mode's SDC is now written in each corner's session and names its corner, six files in all.
+- The documents and run records state what was run in the project's own terms.
+
+Correction to the notes of 1.0: they said that ``shift`` mode timed only 2,691 of the 13,744 scan stages in sign-off as in the written SDC. Sign-off's own ``shift`` reports of the R06 database (``timing/shift/CORNER/sta.tsv`` of the ``make signoff`` run in R06's second clone) list setup and hold slack at all 13,744 scan inputs, 13,543 data inputs and 130 clock-gate enables at SS, TT and FF, the same endpoints as ``func`` mode, with worst ``shift`` hold of +18.5, +10.1 and +1.6 ps. Sign-off times registers behind such gates itself; only the written SDC, read by OpenSTA, left the stages untimed.
+
+Targets of 1.1
+~~~~~~~~~~~~~~
+
+Every figure is from run R07. Figures that rest on the SRAM's typical-only model are marked as estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - R07
+   * - Core period at SS with 5% OCV
+     - 909 ps
+     - setup slack +8.5 ps (``func``, SS)
+   * - Hold at SS, TT and FF, both modes, 8 ps hold uncertainty in
+     - at least +6 ps (flat-timing margin of 1.1)
+     - +18.5, +13.1 and +8.0 ps
+   * - Scan stages timed by the written ``shift`` SDC
+     - all 13,744 at SS, TT and FF
+     - 13,744 at each corner (view check)
+   * - SDC views
+     - one per mode and corner, corner named
+     - six files, each written in its corner's session
+   * - Port budgets
+     - 360 ps on AXI, 4.5 ns on the ring
+     - met at every corner, worst input setup +46.0 ps (``s_axis_tuser[17]``, SS)
+   * - Port registers near the mean clock arrival
+     - 45.45 ps
+     - 29.3 ps (``clk``, SS)
+   * - Clock slew at TT
+     - 60 ps
+     - 52.7 ps
+   * - Slew at SS
+     - 320 ps
+     - 303.4 ps
+   * - Static IR drop per rail
+     - 2%
+     - VDD 1.53%, VSS 1.69% (estimates)
+   * - Routing, DRC and LVS
+     - clean
+     - clean, DRC on 107 of 532 windows
+   * - Sequential-fragment throughput
+     - 1 beat per cycle
+     - 1.0 (``workload``)
+   * - Acceptance to store write-back
+     - at most 7 cycles
+     - 5 cycles (``workload``)
+   * - Withdrawn 256x256 macro
+     - in no netlist or database
+     - none in 437 files scanned
+   * - SLVT share of instances
+     - at most 35%
+     - 23.7% (18,748 of 79,036)
+   * - Die area of the frozen outline
+     - 49,650 to 49,700 um^2
+     - 49,684.9 um^2
+   * - Starting utilization of the L
+     - 53%
+     - 52.86% at the floorplan, 55.92% as routed
+   * - Standard cells
+     - about 70,000 planned, at most 100,000
+     - 70,078 after synthesis, 79,036 as routed (no cell added by the hold repair)
+   * - Power on ``workload`` at SS
+     - no limit
+     - 72.57 mW (estimate)
+
+Open in 1.1
+~~~~~~~~~~~
+
+Nothing stands on the pending list, and every target is met. These gaps are known and stay open:
+
+- The clock tree is not balanced better than in 1.0: the registers of ``clk`` arrive over about 70 ps at FF, and every hold path that the repair slowed was short of margin because its capturing register is clocked after its launching one. A tree rebuilt to narrow that spread needs its own run through global route and detailed routing, and was not made. The margin of 1.1 comes from 70 cells swapped to slower flavours on the failing paths.
+- The flat-timing allowance of 4 to 6 ps is the figure of sign-off's closing notes. No flat timing of the block inside the NIC top, and no timing run of the top with the views, was made here.
+- In ``shift`` mode the ring node's 18 clock gates have no check of ``SE`` against ``CLK`` (``set_disable_timing``), because ``scan_en`` is held high through the shift and reaches them from the core clock's port budget. The NIC top's own ``shift`` constraints need the same treatment or the case analysis on the flop pins.
+- Release 1.0's ``shift`` SDC times 2,691 of the 13,744 stages on R06's views and 2,685 on R07's; the difference was not traced.
+- The ingress and ring pins are packed at two M4 or M5 tracks (14.6 um and 9.5 um spans), not spread over their edges as first planned.
+- A change after routing that adds or moves cells reroutes the whole block with this flow; only swaps between flavours of one outline, as the hold repair makes, avoid it.
+
+Not checked in 1.1
+~~~~~~~~~~~~~~~~~~
+
+- SRAM timing, power and IR rest on the kit's typical-only SRAM model (with a 10% timing derate) and an assumed 3 mW per SRAM. Those figures are estimates.
+- Sign-off's DRC deck ran on the 107 of 532 windows that it samples. The other windows were not checked.
+- The kit has no antenna rules, so no antenna check had anything to judge.
+- The GDS holds the SRAMs as empty cells, because the kit has no SRAM layout. DRC and LVS took them as black boxes.
+- The SRAMs are not on the scan chains and have no self-test, so nothing here tests them.
+- The deadlock of two engines that drain to each other can only be shown at the NIC top (finding S2).
+
+Release 1.0
+-----------
 
 Release 1.0 hands ``rosefish_cre`` to the NIC top. The block is the reproducible allreduce accumulator of one reduction engine: it adds FP64 values and peer partial sums into exact fixed-point sums in eight 256x128 single-port SRAMs, and drains them as correctly rounded FP64 results or as partial sums for the next engine, bit-identical in any order of arrival. It is one flat hard block on ASAP7 at 1.1 GHz, an L of 273.024 um by 181.98 um whose notch is left to the transmit scheduler.
 
@@ -9,8 +117,8 @@ Release 1.0 is the commit tagged ``v1.0``. Its RTL, constraints and flow are tho
 
 The RTL is frozen at commit b6bf6b5. The hand-off views, their corners and the boundary margins are described in :doc:`integration`, and the view manifest of the release run is quoted in the run record.
 
-Targets
--------
+Targets of 1.0
+~~~~~~~~~~~~~~
 
 Every figure is from run R06. Figures that rest on the SRAM's typical-only model are marked as estimates.
 
@@ -69,8 +177,8 @@ Every figure is from run R06. Figures that rest on the SRAM's typical-only model
      - no limit
      - 72.57 mW (estimate)
 
-Closed
-------
+Closed in 1.0
+~~~~~~~~~~~~~
 
 - Every check of ``signoff run --release`` passed or had nothing to judge, with nothing on the pending list.
 - The project's own scripts passed on the final database and netlist: L utilization, SLVT share, withdrawn macro, floorplan and scan targets, scan shift through all nine chains, the four-state reset check, the notch check of the L-shaped LEF, and the view check, which reads every view back and times the final netlist from the views at SS.
@@ -78,17 +186,17 @@ Closed
 - The outline is frozen at the figures of :doc:`spec` and no longer follows the netlist.
 - The figures of the whole run lie within 2% of runs/signoff.csv, which sign-off compared.
 
-Open
-----
+Open in 1.0
+~~~~~~~~~~~
 
 Nothing stands on the pending list. These gaps are known and stay open:
 
 - The ingress and ring pins are packed at two M4 or M5 tracks (14.6 um and 9.5 um spans), not spread over their edges as first planned. They are frozen as placed, and the NIC top routes to them.
-- ``shift`` mode times only 2,691 of the 13,744 scan stages. Its SDC holds ``scan_en`` high at the port, and OpenSTA then takes every clock gate's output as stopped. The ``func`` mode times every scan input at 909 ps on the same tree (worst scan hold +3.9 ps at FF, read by a probe with the ``func`` SDC), so no stage is left untimed, but the ``shift`` constraint is to move to the scan flops' ``SE`` pins. That changes constraints/shift.sdc and reruns the flow, so it waits for the next release.
+- ``shift`` mode times only 2,691 of the 13,744 scan stages. Its SDC holds ``scan_en`` high at the port, and OpenSTA then takes every clock gate's output as stopped. The ``func`` mode times every scan input at 909 ps on the same tree (worst scan hold +3.9 ps at FF, read by a probe with the ``func`` SDC), so no stage is left untimed, but the ``shift`` constraint is to move to the scan flops' ``SE`` pins. That changes constraints/shift.sdc and reruns the flow, so it waits for the next release. (Corrected in 1.1: sign-off's own ``shift`` mode timed all 13,744 stages; only the written SDC, read by OpenSTA, left 11,053 untimed. Fixed in 1.1.)
 - An ECO on the routed database reroutes the whole block with this flow. Holding the untouched nets as special wires was not built, so a late change costs a full detailed route of about three hours.
 
-Not checked
------------
+Not checked in 1.0
+~~~~~~~~~~~~~~~~~~
 
 - SRAM timing, power and IR rest on the kit's typical-only SRAM model (with a 10% timing derate) and an assumed 3 mW per SRAM. Those figures are estimates.
 - Sign-off's DRC deck ran on the 107 of 532 windows that it samples. The other windows were not checked.

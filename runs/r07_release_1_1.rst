@@ -3,7 +3,7 @@ R07 release 1.1 run
 
 Run R07 is ``make release`` in a fresh clone with an empty build folder, placed so that sign-off finds the locked limits. Release 1.1 keeps the RTL frozen at b6bf6b5 and the outline, pins, port budgets and function of release 1.0. It changes the timing hand-off in three places: hold margin inside the block for flat timing at the NIC top, a ``shift`` SDC that times every scan stage, and SDC views written at each corner.
 
-The clone was taken at commit 0f2dcd2 (the locked limits copied into the project, and constraints/shift.sdc taken out of the physical stages' inputs) and ran ``make place`` and then ``make route`` from it. It was moved forward to b885e09 after detailed routing, before ``make record`` and ``make release``. The commits in between add the routed hold repair, change the final, GDS and views stages, the constraints of ``shift`` mode, the own checks and the documents, so every stage up to detailed routing ran on the inputs of 0f2dcd2, and every later stage on those of b885e09.
+The clone was taken at commit 0f2dcd2 (the locked limits copied into the project, and constraints/shift.sdc taken out of the physical stages' inputs) and ran ``make place`` and then ``make route`` from it. It was moved forward to b885e09 after detailed routing, where ``make record`` built the remaining stages and re-recorded the figures, and then to 4602fed, which adds only the re-recorded runs/signoff.csv and this record, for ``make release``. The commits in between add the routed hold repair, change the final, GDS and views stages, the constraints of ``shift`` mode, the own checks and the documents, so every stage up to detailed routing ran on the inputs of 0f2dcd2, and every later stage on those of b885e09.
 
 Every stage up to the threshold-swap repair came out as in R06, figure for figure, and detailed routing went through the same marker counts (22,048 after the first pass, 2,341 after the next, 1,170 after the third, 0 in the eighth) in 2 hours 28 minutes at 12 threads (25.9 CPU hours, peak 33.2 GB):
 
@@ -17,7 +17,7 @@ Every stage up to the threshold-swap repair came out as in R06, figure for figur
    5_hold         setup WNS      8.5 ps  TNS        0.0 ps  hold WNS     8.0 ps  cells 79036  cell area 11530 um2
    6_final        setup WNS      8.5 ps  TNS        0.0 ps  hold WNS     8.0 ps  cells 79036  cell area 11530 um2
 
-The threshold-swap repair again swapped 49 cells to SLVT. The stage summaries time the flow's own two corners, SS and FF, with ``scan_en`` free; the routed hold repair and its report time SS, TT and FF. The floorplan picture redrawn from this database, and the routed picture drawn by flow/routed_picture.py, are identical byte for byte to doc/floorplan.png and runs/r05_layout.png, because the swaps move nothing, so neither was committed again.
+The threshold-swap repair again swapped 49 cells to SLVT. The flow from synthesis to the final database took 4 hours 0 minutes (19:44 to 23:44), against 3 hours 37 minutes in R06: the routed hold repair added 9.5 minutes, and the clock tree (15 minutes) and global route (33 minutes) ran beside trial sessions on the same cores. The views took 698 s. The stage summaries time the flow's own two corners, SS and FF, with ``scan_en`` free; the routed hold repair and its report time SS, TT and FF. The floorplan picture redrawn from this database, and the routed picture drawn by flow/routed_picture.py, are identical byte for byte to doc/floorplan.png and runs/r05_layout.png, because the swaps move nothing, so neither was committed again.
 
 Hold paths of R06
 -----------------
@@ -377,4 +377,69 @@ The other eleven, among them setup slack (0.008468 ns), wire length (710,756 um)
 Release run
 ~~~~~~~~~~~
 
-``make release`` runs after this record is committed, at the commit that holds it; its verdict is added here after the run.
+``make release`` ran at 4602fed, the commit that holds the re-recorded runs/signoff.csv: ``signoff run signoff/rosefish_cre.toml -j 8 --release`` whole, with the own scripts beside it. It took 42 minutes in all, and make reported no error:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 852 s
+   PASS  exceptions   3 of 3 items passed, 1688 s
+         note: paths through the arcs disabled at constraints/shift.sdc:38 are not timed
+   PASS  drc          3 of 3 items passed, 2171 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 323 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rosefish_cre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``record`` compared the figures against the file re-recorded above and found all within tolerance; ``faults`` caught all nine planted faults, the scan-link fault of the release bars among them. Every own script passed on the final database, netlist and views:
+
+.. code-block:: text
+
+   withdrawn macro: 437 files scanned, 0 contain it
+   PASS l_utilization: 52.86% of the L in build/rosefish_cre/2_floorplan.odb
+   PASS slvt_share: 18748 of 79036 instances (23.7%, at most 35%) in build/rosefish_cre/6_final.odb
+   scan shift: 9 passed, 0 failed
+   PASS lef_notch: a 109.296 x 82.080 um dummy fits the notch of build/rosefish_cre/views/rosefish_cre.lef
+   views: PASS
+   PASS views fault lef_pin: FAIL lef_pins: 429 pins, supplies included
+   PASS views fault sdc_budget: FAIL func_SS_setup: worst setup slack -494.0 ps from the views, 8.5 ps in the views stage's report
+   PASS views fault shift_port_case: FAIL shift_SS_stages: 2685 of 13744 scan stages timed, 11059 untimed, first bank_a_address[1]$_DFF_P_/SI
+   PASS views fault shift_ring_gates: FAIL shift_SS_slack: worst setup -3902.6 ps, worst hold 18.5 ps
+   RESET XCHECK PASS 1325 core and 118 ring samples judged, 48 egress beats in 3 drains
+
+The notch check again failed, as it should, on the bounding-box abstract. The view manifest of the release:
+
+.. code-block:: text
+
+   141306472 b66d8727eafef617b7a9f212bd099a3283516f687065f036d1ce9a6628a9faa9 rosefish_cre.gds
+   72456 3408df737aba77f7456fa2924f5b90e41adf1326e559a531f0181df8ba1f57da rosefish_cre.lef
+   358436 48f7fb2c4f0c4f186932a5c497bef4cc160d06e138d1aefbfba6195e4809c13f rosefish_cre_SS.lib
+   358006 8b7ef16b386cbe06df30a1f73388b66a53d5fb20b16e17e1400e376ed638e56c rosefish_cre_TT.lib
+   357590 985bd4a094b4e8eb5fc50d08ac7d30fa1803f6e9da1e6dcd35fb73682a29b566 rosefish_cre_FF.lib
+   10577281 25d2e6340275eb33cd09ef8721409adc103dbadcd8748dfe3fa1d2909ba80da0 rosefish_cre.v
+   146105507 d73ceae443b6d7691e0c101dfdd98c554ba669535973b4fcc1f96afc47f3f2c8 rosefish_cre.spef
+   187065 5ab91617e0508bb50c324bc1b898f17d39cc02203e26f788757b7cd0e8f7fdc1 rosefish_cre_func_SS.sdc
+   186417 5114c693dbd1d4a296a1819ffe1ccddf239b4c79a20ce12cb20ab1ada265a66a rosefish_cre_func_TT.sdc
+   201969 a2f7fd037e681be5c98cd2fe1e7f56a54ae5abd5207c5926ca4dcf656190e724 rosefish_cre_func_FF.sdc
+   1252361 b25d6c60d51f2c307aea349e854174fafb11253382501e408726e246ade661d9 rosefish_cre_shift_SS.sdc
+   1251713 afec47f15fa72305fee56442b4b88f86cb77357c30b97cccf2f39efb6e8b912f rosefish_cre_shift_TT.sdc
+   1267265 e869b5b16affe091b7f4b011bc195252fe867fe748cd438ea6718a22e0dc78b7 rosefish_cre_shift_FF.sdc
+   642691 a92a94ec5506b1149b1ccd667d84588f0839ec65397b4990f62cab6f17fb97f8 scan_chains.txt
+   1668 19735aa824ef9b58cc1239ddec7824cf6660c31b788176f6e47676ef9dbcfbfe pins.txt
+   1400 57d5552fc0c1d829b41a61b3bf0ed2cd8d218c3069d00be034f3d1efd5a6ae06 boundary_SS.txt
+   1387 15cc6c25987fa0e6ed22a5cb469796ca7c62186016477635e20eaae04e917779 boundary_TT.txt
+   1421 731e8dd5f665aebe6d49e995dbc34d9e21a6a097f226fe0097925845f6edc60d boundary_FF.txt
+
+CI (``.ci/run``, the README's ``make ci``) passed in a fresh clone at b885e09: ``ci: 4 passed, 0 failed`` in 24 minutes, beside detailed routing on the same cores.
+
+What failed or went unchecked
+-----------------------------
+
+- The first views of the new ``shift`` constraints, in the trial on R06's database, failed their own slack: ``scan_en`` reached the ring node's clock gates as a crossing at -3,902.6 ps. The ring gates' exception fixed it before this run, and the view check now fails on negative slack, which it did not before.
+- The routed hold repair's own session reads a wrong worst setup slack after its swaps (-881 ps in the trial, +8.5 ps in a fresh session of the same database). The cause inside the timer was not traced; the stage's figures come from the fresh session.
+- The clock tree was not rebuilt. One tree option was tried from R06's placed database (``-distance_between_buffers 40``) and changed nothing of note; a rebuilt tree needs its own run.
+- The six-stage difference between release 1.0's ``shift`` constraints on R06's views (2,691 stages timed) and on R07's (2,685) was not traced.
+- The DRC deck ran on the 107 windows of 532 that sign-off samples, so the other windows are unchecked.
+- SRAM timing, power and IR rest on the typical-only model and the assumed 3 mW per SRAM, so those figures are estimates.
+- The GDS holds the SRAMs as empty cells, and DRC and LVS took them as black boxes.
+- No flat timing of the block inside the NIC top, and no timing run of the top with the views, was made; the 4 to 6 ps allowance is the figure of sign-off's closing notes.

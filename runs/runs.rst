@@ -236,3 +236,53 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 79,036
      - 11,530 um2
      - :doc:`r06_release`
+   * - R07
+     - global route, as R06
+     - +5.4 ps
+     - 0
+     - +10.0 ps
+     - 0
+     -
+     - 79,036
+     - 11,530 um2
+     - :doc:`r07_release_1_1`
+   * - R07
+     - detailed route, extracted
+     - -32.6 ps
+     - -103.6 ps
+     - +1.6 ps
+     -
+     - 0
+     - 79,036
+     - 11,530 um2
+     - :doc:`r07_release_1_1`
+   * - R07
+     - threshold-swap repair
+     - +8.5 ps
+     - 0
+     - +1.6 ps
+     -
+     - 0
+     - 79,036
+     - 11,530 um2
+     - :doc:`r07_release_1_1`
+   * - R07
+     - routed hold repair and final
+     - +8.5 ps
+     - 0
+     - +8.0 ps
+     -
+     - 0
+     - 79,036
+     - 11,530 um2
+     - :doc:`r07_release_1_1`
+   * - R07
+     - record and release sign-off runs
+     - +8.5 ps
+     - 0
+     - +8.0 ps
+     -
+     - 0
+     - 79,036
+     - 11,530 um2
+     - :doc:`r07_release_1_1`

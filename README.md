@@ -1,6 +1,6 @@
 # Rosefish-CRE
 
-![Floorplan of the final database (run R06): the L with the notch at the upper right, the eight SRAMs along the bottom, the main units in colour and the pin edges](doc/floorplan.png)
+![Floorplan of the final database (runs R06 and R07): the L with the notch at the upper right, the eight SRAMs along the bottom, the main units in colour and the pin edges](doc/floorplan.png)
 
 Rosefish-CRE is the reproducible allreduce accumulator of one NIC reduction engine, on ASAP7 at 1.1 GHz. It adds FP64 values, and partial sums from peer engines, into exact 220-bit fixed-point sums held as four 64-bit lanes in eight 256x128 single-port SRAMs, and drains them as correctly rounded FP64 results or as partial sums for the next engine. Because the sums are exact integers, every result is bit-identical in any order of arrival.
 
@@ -8,12 +8,14 @@ The specification is [doc/spec.rst](doc/spec.rst), the port-level behaviour [doc
 
 ## Status
 
-This is **release 1.0** of `rosefish_cre`, signed off by run R06: `make release` in a fresh clone with an empty build folder ended with `SIGNOFF PASS rosefish_cre`, and the project's own scripts passed. The RTL is frozen at commit b6bf6b5, and the outline with it. Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and flow are those of commit d8f01ad, at which R06 ran, and the later commits change only documents and run records. The release notes are [doc/release.rst](doc/release.rst) and the run record is [runs/r06_release.rst](runs/r06_release.rst). Run R06 took the frozen RTL to a routed, filled database, GDS and hand-off views, ran `signoff run signoff/rosefish_cre.toml --release` whole (both modes at SS, TT and FF, the locked limits, the goals, the committed figures of runs/signoff.csv and every planted fault) and then the project's own scripts. The table gives each target against that run.
+This is **release 1.1** of `rosefish_cre`, signed off by run R07: `make release` in a fresh clone with an empty build folder, at commit 4602fed, ended with `SIGNOFF PASS rosefish_cre: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, and the project's own scripts passed. Release 1.1 is the commit tagged `v1.1`; its figures come from run R07 ([runs/r07_release_1_1.rst](runs/r07_release_1_1.rst)). The RTL is frozen at commit b6bf6b5, and the outline, pins, port budgets and function are those of release 1.0 (tag `v1.0`, run R06). Release 1.1 changes the timing hand-off: at least +6 ps of hold inside the block at every corner, for flat timing at the NIC top; a `shift` SDC that times all 13,744 scan stages; and SDC views written at each corner. The release notes are [doc/release.rst](doc/release.rst). Run R07 took the frozen RTL to a routed, filled database, GDS and hand-off views, ran `signoff run signoff/rosefish_cre.toml --release` whole (both modes at SS, TT and FF, the locked limits, the goals, the figures of runs/signoff.csv, re-recorded in this run with `make record`, and every planted fault) and the project's own scripts beside it. The table gives each target against that run.
 
-| Target | Limit | Measured (R06, release run) |
+| Target | Limit | Measured (R07, release run) |
 |---|---|---|
 | Core period at SS, with 5% OCV | 909 ps | setup slack +8.5 ps (func, SS) |
-| Hold at SS, TT and FF | 0 ps | hold slack +1.6 ps (func, FF) |
+| Hold at SS, TT and FF, both modes | at least +6 ps, for flat timing at the top | +18.5, +13.1 and +8.0 ps (worst at FF: `u_egress.u_normalize_1.shift_step[22]`) |
+| Scan stages timed by the written `shift` SDC | all 13,744 | 13,744 at SS, TT and FF (2,685 with the constraints of release 1.0) |
+| SDC views | one per mode and corner | six, each written in its corner's session |
 | Port budgets | 360 ps in and out on AXI, 4.5 ns on the ring | met at every corner, worst +46.0 ps beyond the input budget (`s_axis_tuser[17]`, SS) |
 | Port registers near the mean clock arrival | 45 ps | 29.3 ps (clk, SS) |
 | Clock slew at TT | 60 ps | 52.7 ps |
@@ -30,20 +32,20 @@ This is **release 1.0** of `rosefish_cre`, signed off by run R06: `make release`
 
 SRAM timing rests on the kit's typical-only model with a 10% derate, so the timing figures are estimates in that respect. Power on the `workload` run is 72.6 mW at SS, also an estimate for the same reason. The first plan estimated 50,000 instances; the registers of the egress FIFO, the normalizer pipelines and the slices took the count to 70,078, and [doc/spec.rst](doc/spec.rst) now plans about 70,000.
 
-The boundary leaves the NIC top these margins (run R06, `func` mode). [doc/integration.rst](doc/integration.rst) gives every port group at SS, TT and FF.
+The boundary leaves the NIC top these margins (run R07, `func` mode). [doc/integration.rst](doc/integration.rst) gives every port group at SS, TT and FF.
 
 | Path | From | To | Slack | Corner |
 |---|---|---|---|---|
 | Worst setup | `read_address[0]` | `u_flags.read_flags[5]` | +8.5 ps | SS |
-| Worst hold | `u_ingress.u_convert_0.gen_lane[2].field[4]` | `u_slice_2.contribution_reg[4]` | +1.6 ps | FF |
+| Worst hold | `u_egress.u_normalize_1.lower_set[1783]` | `u_egress.u_normalize_1.shift_step[22]` | +8.0 ps | FF |
 | Input port, setup | `s_axis_tuser[17]` | `u_ingress.entries[5]` | +46.0 ps | SS |
 | Input port, hold | `ring_in_data[40]` | `ring_out_data[41]` | +11.0 ps | FF |
-| Output port, setup | `u_core_reset.sync_n` | `m_axis_tvalid` | +119.8 ps | SS |
+| Output port, setup | `u_core_reset.sync_n` | `m_axis_tvalid` | +103.8 ps | SS |
 | Output port, hold | `m_axis_tdata[39]` register | `m_axis_tdata[39]` | +36.6 ps | FF |
 
-The whole run passes the locked limits, function (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), logic (size, equivalence, RTL match, structure, crossings), layout (placement, macros, grid, routing, power, IR), the DRC and LVS decks, timing (corners, parasitics, slack, clocks, sdc, constrained, exceptions, electrical), the goals, the record of runs/signoff.csv and the planted faults. The kit has no antenna rules, so `antenna` has nothing to judge. The DRC deck ran on the 107 windows that sign-off samples, so the die's other 425 windows were not checked. No view is committed, so `rebuilt` has nothing to judge. The project's own scripts pass on the final database and netlist: L utilization, SLVT share, withdrawn macro, floorplan and scan targets, scan shift through all nine chains, the four-state reset check, the notch check of the L-shaped LEF (which fails, as it should, on the bounding-box abstract), and the view check, which reads the abstract, the three timing models, the netlist, the SPEF and both SDC files back and times the netlist at SS (it fails, as it should, on an abstract with a pin removed and on a changed input budget).
+The whole run passes the locked limits, function (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), logic (size, equivalence, RTL match, structure, crossings), layout (placement, macros, grid, routing, power, IR), the DRC and LVS decks, timing (corners, parasitics, slack, clocks, sdc, constrained, exceptions, electrical), the goals, the record of runs/signoff.csv and the planted faults. The kit has no antenna rules, so `antenna` has nothing to judge. The DRC deck ran on the 107 of the die's 532 windows that sign-off samples, so the other 425 were not checked. No view is committed, so `rebuilt` has nothing to judge. The project's own scripts pass on the final database and netlist: L utilization, SLVT share, withdrawn macro, floorplan and scan targets, scan shift through all nine chains, the four-state reset check, the notch check of the L-shaped LEF (which fails, as it should, on the bounding-box abstract), and the view check, which reads the abstract, the three timing models, the netlist, the SPEF and the six SDC files back, times the netlist at each file's corner and counts the scan stages that the `shift` files leave untimed (it fails, as it should, on an abstract with a pin removed, on a changed input budget, on release 1.0's `shift` SDC, which times 2,685 of the 13,744 stages, and on `shift` constraints without the ring gates' exception).
 
-Nothing is open in [signoff/pending](signoff/pending). Known gaps, each listed in the release notes: the ingress and ring pins are packed at two tracks rather than spread over their edges as first planned; `shift` mode times only 2,691 of the 13,744 scan stages, because the case analysis on the `scan_en` port stops the clock gates in OpenSTA (the `func` mode times every scan input at 909 ps, worst scan hold +3.9 ps at FF); a change after routing costs a full detailed route, because this flow cannot yet keep the untouched wires; no timing run of the NIC top with the views was made here.
+Nothing is open in [signoff/pending](signoff/pending). Known gaps, each listed in the release notes: the hold margin comes from a routed repair that slows cells on the failing paths, because the clock tree itself still spreads the registers of `clk` over about 70 ps at FF, and a rebuilt tree was not run; the ingress and ring pins are packed at two tracks rather than spread over their edges as first planned; a change after routing that adds cells costs a full detailed route, because this flow cannot yet keep the untouched wires; no timing run of the NIC top with the views, and no flat timing of the block inside it, was made here.
 
 ## Tools
 
@@ -57,7 +59,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants,faults`, the reference model's self-test, the flow through global placement and scan stitching with its placement gate, its own checks and their fault cases, the four-state reset check with its fault cases, and `signoff run --early` on the stitched database. The faults that need the final netlist are left to the release run.
 
-`make` builds every stage from a clean checkout into `build/rosefish_cre/`: the platform set-up (`make platform`, a run-time copy of the kit's platform under `build/`), synthesis, floorplan, scan, power grid, placement, clock tree, global and detailed routing, the routed-timing repair, fill, the final database and the GDS. Each stage is rerun when the content of its inputs changes. In R06 the stages to the hand-off views took about 4 hours on 15 cores, most of it in detailed routing.
+`make` builds every stage from a clean checkout into `build/rosefish_cre/`: the platform set-up (`make platform`, a run-time copy of the kit's platform under `build/`), synthesis, floorplan, scan, power grid, placement, clock tree, global and detailed routing, the routed-timing repair, the routed hold repair, fill, the final database and the GDS. Each stage is rerun when the content of its inputs changes. In R07 the stages to the hand-off views took about 4 hours 10 minutes on 15 cores, most of it in detailed routing.
 
 | Target | What it does |
 |---|---|
