@@ -19,6 +19,7 @@ RELEASE := $(PLATFORM_DIR)/RELEASE
 COMMON := flow/common.tcl constraints/func.sdc $(RELEASE)
 
 .PHONY: all platform release record own-checks picture synth floorplan place global-place cts route eco hold final views power-sources \
+	tree check-tree check-tree-fault \
 	checks check-faults ci-flow ci signoff-early signoff clean
 
 all: final
@@ -101,6 +102,20 @@ views: final
 		--out $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/manifest.txt -- \
 		bash flow/views.sh
 
+# CLOCK TREE FIGURES
+# Arrivals at every register and SRAM clock pin, tree cells and clock wire,
+# at SS, TT and FF, on the final database and its extracted parasitics.
+TREE_DB ?= $(BUILD)/6_final.odb
+TREE_PARASITICS ?= $(BUILD)/6_final.spef
+tree: final
+	bash flow/tree_report.sh $(TREE_DB) $(TREE_PARASITICS) $(BUILD)/tree
+
+check-tree: tree
+	python3 checks/clock_tree.py $(BUILD)/tree/tree.txt
+
+check-tree-fault: tree
+	bash tests/cases/tree_faults/run.sh $(BUILD)/tree $(TREE_DB) $(BUILD)/tree_faults
+
 # README PICTURE
 # Regenerates the committed floorplan picture from the final database.
 picture: final
@@ -181,6 +196,7 @@ own-checks: views
 	$(MAKE) --no-print-directory check-lef check-lef-fault || failed=1; \
 	$(MAKE) --no-print-directory check-views check-views-fault || failed=1; \
 	$(MAKE) --no-print-directory check-reset || failed=1; \
+	$(MAKE) --no-print-directory check-tree check-tree-fault || failed=1; \
 	[ $$failed -eq 0 ]
 
 # Sign-off and the own scripts all run, side by side (the own scripts'
