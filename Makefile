@@ -60,7 +60,7 @@ place: global-place
 
 # CLOCK TREE
 cts: place
-	@$(STAGE) cts --in flow/cts.tcl $(COMMON) $(BUILD)/3_place.odb --out $(BUILD)/4_cts.odb -- \
+	@$(STAGE) cts --in flow/cts.tcl flow/clock_balance.tcl $(COMMON) $(BUILD)/3_place.odb --out $(BUILD)/4_cts.odb -- \
 		$(OPENROAD) flow/cts.tcl
 	@cat $(BUILD)/reports/4_cts.summary
 

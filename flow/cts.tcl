@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/clock_balance.tcl
 
 load_checkpoint 3_place.odb
 read_constraints func
@@ -77,11 +78,19 @@ foreach {inst net register} $hung {
 }
 global_connect
 
-# TIMING REPAIR
 # Port budgets count from the mean register arrival, which exists only now,
 # so the constraints are read again with the tree marked as built.
 set ::clock_tree_built 1
 read_constraints func
+
+# TRUNK AND LATENCY BALANCING
+# Target the mean arrival, window of 10 ps, delay buffers of about 18 ps at
+# SS, at most 12 rounds, levels skipped in the first 3, slow and fast corner
+# weighted alike.
+speed_clock_trunk clk
+balance_clock_tree clk mean 10 18 12 3 0.5
+
+# TIMING REPAIR
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency

@@ -1,0 +1,330 @@
+# Latency balancing of a built clock tree, sourced by cts.tcl.
+#
+# The tree builder balances the register tree and the trees behind the clock
+# gates only coarsely, so whole branches of the built tree arrive early or
+# late. Each round times the tree, walks it from the root and corrects the
+# highest node whose whole subtree lies off the target window: a late node is
+# made faster (a faster flavour, then a larger size of the same cell), an
+# early one gets a delay buffer ahead of its input. A node inside the window,
+# or with sinks on both sides of it, passes the walk on to its children.
+
+set balance_delay_master BUFx2_ASAP7_75t_L
+set balance_speedups {
+  BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL
+  BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L
+  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+}
+
+proc clock_node_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return CLK
+  }
+  if {[regexp {^(BUF|INV|HB)} $master]} {
+    return A
+  }
+  return ""
+}
+
+proc clock_sink_pin {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  return [expr {([string match SDF* $master] && $pin eq "CLK") || ($master eq "fakeram_256x128" && $pin eq "clk")}]
+}
+
+# The session holds the slow and the fast corner, so a pin's latest arrival
+# is the slow one and its earliest the fast one. A sink is timed by both,
+# each scaled to the slow corner's mean, so that a branch is corrected where
+# it stands out at either corner.
+proc pin_arrival {inst pin} {
+  set sta_pin [get_pins "[$inst getName]/$pin"]
+  set late [get_property $sta_pin arrival_max_rise]
+  set early [get_property $sta_pin arrival_min_rise]
+  if {$::balance_scale eq ""} {
+    return [list $late $early]
+  }
+  return [expr {$::balance_weight * $late + (1.0 - $::balance_weight) * $early * $::balance_scale}]
+}
+
+# Children and sink arrivals of every node below a net, depth first.
+proc clock_tree_walk {net parent} {
+  upvar #0 balance_children children balance_sinks sinks balance_order order
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[clock_sink_pin $iterm]} {
+      lappend sinks($parent) [pin_arrival $inst [[$iterm getMTerm] getName]]
+      continue
+    }
+    set input [clock_node_input $inst]
+    if {$input eq "" || [[$iterm getMTerm] getName] ne $input} {
+      continue
+    }
+    set name [$inst getName]
+    lappend children($parent) $name
+    set children($name) {}
+    set sinks($name) {}
+    lappend order $name
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        clock_tree_walk [$out getNet] $name
+      }
+    }
+  }
+}
+
+# Earliest and latest sink-group mean below each node.
+proc clock_tree_ranges {node} {
+  upvar #0 balance_children children balance_sinks sinks balance_low low balance_high high
+  set lows {}
+  set highs {}
+  if {[llength $sinks($node)] > 0} {
+    set sum 0.0
+    foreach arrival $sinks($node) {
+      set sum [expr {$sum + $arrival}]
+    }
+    set mean [expr {$sum / [llength $sinks($node)]}]
+    set ::balance_group_mean($node) $mean
+    lappend lows $mean
+    lappend highs $mean
+  }
+  foreach child $children($node) {
+    clock_tree_ranges $child
+    if {$low($child) ne ""} {
+      lappend lows $low($child)
+      lappend highs $high($child)
+    }
+  }
+  if {[llength $lows] == 0} {
+    set low($node) ""
+    set high($node) ""
+  } else {
+    set low($node) [tcl::mathfunc::min {*}$lows]
+    set high($node) [tcl::mathfunc::max {*}$highs]
+  }
+}
+
+proc clock_tree_speedup {inst} {
+  set master [[$inst getMaster] getName]
+  set index [lsearch -exact $::balance_speedups $master]
+  while {$index >= 0 && $index % 2 == 1} {
+    set index [lsearch -exact -start [expr {$index + 1}] $::balance_speedups $master]
+  }
+  if {$index < 0} {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $::balance_speedups [expr {$index + 1}]]]
+  return 1
+}
+
+# A late node that has no faster cell left is driven from its parent's
+# input instead, so the parent's stage leaves its path.
+proc clock_tree_skip {inst} {
+  set input [$inst findITerm [clock_node_input $inst]]
+  set net [$input getNet]
+  set parent ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [$iterm getInst]
+    }
+  }
+  if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+    return 0
+  }
+  set upper [[$parent findITerm A] getNet]
+  if {$upper eq "NULL"} {
+    return 0
+  }
+  $input disconnect
+  $input connect $upper
+  return 1
+}
+
+proc clock_tree_delay {inst} {
+  set block [ord::get_db_block]
+  set input [$inst findITerm [clock_node_input $inst]]
+  set net [$input getNet]
+  set index [incr ::balance_index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_delay_master] "clock_delay_$index"]
+  set delayed [odb::dbNet_create $block "clock_delay_net_$index"]
+  $delayed setSigType CLOCK
+  $input disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $input connect $delayed
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Correct the highest off-window nodes; returns the number of changes.
+proc clock_tree_correct {node target window step} {
+  upvar #0 balance_children children balance_low low balance_high high
+  if {$low($node) eq ""} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $node]
+  if {$high($node) < $target - $window || ($low($node) < $target - $window && $high($node) + $step <= $target + $window)} {
+    clock_tree_delay $inst
+    incr ::balance_delays
+    return 1
+  }
+  if {$low($node) > $target + $window || ($high($node) > $target + $window && $low($node) - $step / 2 >= $target - $window)} {
+    if {[clock_tree_speedup $inst]} {
+      incr ::balance_speedups_done
+      return 1
+    }
+    if {$::balance_skip && $low($node) > $target + $window && [clock_tree_skip $inst]} {
+      incr ::balance_skips
+      return 1
+    }
+  }
+  set changes 0
+  foreach child $children($node) {
+    incr changes [clock_tree_correct $child $target $window $step]
+  }
+  return $changes
+}
+
+proc get_clock_sinks {net} {
+  set result {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[clock_sink_pin $iterm]} {
+      lappend result $iterm
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[clock_node_input $inst] ne "" && [[$iterm getMTerm] getName] eq [clock_node_input $inst]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend result {*}[get_clock_sinks [$out getNet]]
+        }
+      }
+    }
+  }
+  return $result
+}
+
+# The trunk, every buffer that drives other tree cells, is made of the
+# fastest flavour, which shortens the insertion delay of every sink alike.
+proc clock_tree_cells {net} {
+  set result {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [clock_sink_pin $iterm] || [[$iterm getMTerm] getName] ne [clock_node_input $inst]} {
+      continue
+    }
+    lappend result $inst
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend result {*}[clock_tree_cells [$out getNet]]
+      }
+    }
+  }
+  return $result
+}
+
+proc speed_clock_trunk {root_net {leaves 0}} {
+  set count 0
+  foreach inst [clock_tree_cells [[ord::get_db_block] findNet $root_net]] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF.*)_ASAP7_75t_L$} $master -> base]} {
+      continue
+    }
+    set drives_tree 0
+    foreach out [$inst getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$out getNet] getITerms] {
+        if {![$iterm isOutputSignal] && ![clock_sink_pin $iterm] && [clock_node_input [$iterm getInst]] ne ""} {
+          set drives_tree 1
+        }
+      }
+    }
+    if {$drives_tree || $leaves} {
+      $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      incr count
+    }
+  }
+  puts "BALANCE $count trunk buffers in the fastest flavour"
+}
+
+proc balance_clock_tree {root_net target window step rounds {skip 0} {weight 0.5}} {
+  set block [ord::get_db_block]
+  set ::balance_skip [expr {$skip > 0}]
+  set ::balance_weight $weight
+  set ::balance_index 0
+  estimate_parasitics -placement
+  set late_sum 0.0
+  set early_sum 0.0
+  set count 0
+  set ::balance_scale ""
+  foreach iterm [get_clock_sinks [$block findNet $root_net]] {
+    lassign [pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]] late early
+    set late_sum [expr {$late_sum + $late}]
+    set early_sum [expr {$early_sum + $early}]
+    incr count
+  }
+  set ::balance_scale [expr {$late_sum / $early_sum}]
+  puts [format "BALANCE %d sinks, mean slow late arrival %.1f ps, mean fast early arrival %.1f ps" \
+    $count [expr {$late_sum / $count}] [expr {$early_sum / $count}]]
+  if {[regexp {^mean([-+][0-9.]+)?$} $target -> offset]} {
+    set target [expr {$late_sum / $count + ($offset eq "" ? 0 : $offset)}]
+  }
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    foreach name {balance_children balance_sinks balance_low balance_high balance_group_mean} {
+      array unset ::$name
+    }
+    set ::balance_order {}
+    set ::balance_children(root) {}
+    set ::balance_sinks(root) {}
+    clock_tree_walk [$block findNet $root_net] root
+    clock_tree_ranges root
+    if {[regexp {^p([0-9]+)$} $target -> percent]} {
+      set means {}
+      foreach {name mean} [array get ::balance_group_mean] {
+        lappend means $mean
+      }
+      set means [lsort -real $means]
+      set target [lindex $means [expr {int($percent / 100.0 * ([llength $means] - 1))}]]
+    }
+    if {$round == 1} {
+      puts [format "BALANCE target %.1f ps" $target]
+    }
+    # Skipped levels move loads between nets and so disturb other branches.
+    # They are made in the first rounds only; the target then moves up to the
+    # latest branch that is left, and delays alone settle the rest.
+    if {$round == $skip + 1 && $skip > 0} {
+      set ::balance_skip 0
+      if {$::balance_high(root) - $window > $target} {
+        set target [expr {$::balance_high(root) - $window}]
+        puts [format "BALANCE target %.1f ps after %d rounds with skipped levels" $target $skip]
+      }
+    }
+    set ::balance_delays 0
+    set ::balance_speedups_done 0
+    set ::balance_skips 0
+    set changes 0
+    foreach child $::balance_children(root) {
+      incr changes [clock_tree_correct $child $target $window $step]
+    }
+    puts [format "BALANCE round %d: group means %.1f to %.1f ps, %d delay buffers, %d faster cells, %d levels skipped" \
+      $round $::balance_low(root) $::balance_high(root) $::balance_delays $::balance_speedups_done $::balance_skips]
+    if {$changes == 0} {
+      break
+    }
+  }
+}
