@@ -392,9 +392,102 @@ The chip's M8 straps cross the M7 straps, and the crossings are the feed points 
 Clock plan
 ----------
 
-The ``clk`` tree has its root near the centroid of the left column, fed from the ``clk`` pin on the left edge. The SRAM clock pins are taken off the macro tree that clock tree synthesis would otherwise build and are hung on the register tree, next to their slice registers. Macros and slice registers then share their latency, and the macro read and write paths do not carry the difference between two trees. The port registers must stay near the block's mean clock arrival, because the port budgets are counted from it.
+Sinks
+~~~~~
 
-``ring_clk`` has a small tree of its own in the ring column, fed from its pin at the bottom-left.
+``clk`` reaches 13,276 registers and the clock pins of the eight SRAMs. Of the registers, 2,792 are clocked directly and the rest through 113 clock gates (``cre_clock_gate``), each in front of one register group. The groups lie where their units stand in the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Gates
+     - Registers per gate
+     - Region at placement (x, y in um)
+   * - Flags store, bank A and B of 32 groups
+     - 64
+     - 64
+     - left column, 2 to 110, 109 to 176
+   * - Flags store, read, history and drain
+     - 4
+     - 8
+     - left column, 49 to 69, 107 to 110
+   * - Egress FIFO entries and output
+     - 17
+     - 152
+     - beside the notch, 108 to 161, 119 to 175
+   * - Normalizer stages, word gate
+     - 9
+     - 25 to 255
+     - middle band, 41 to 230, 81 to 122
+   * - Slice read, history and drain registers
+     - 16
+     - 128
+     - each slice's channel, y 3 to 98
+   * - Ingress entries
+     - 2
+     - 178
+     - left column, by the ingress pins
+   * - Configuration table copy
+     - 1
+     - 192
+     - ring column
+   * - Ungated registers
+     -
+     - 2,792
+     - whole L, 2 to 259, 2 to 149
+   * - SRAM clock pins
+     -
+     - 8
+     - macro row, pin edge of each macro
+
+``ring_clk`` has its own small tree in the ring column (468 registers, 17 gates), fed from its pin at the bottom-left. It is built with the same commands and is not balanced, since its spread was 21.3 ps at SS in release 1.1 against a period of 10 ns.
+
+Structure
+~~~~~~~~~
+
+- The ``clk`` pin is on the left edge at y = 90.8 um. The root buffer (``BUFx12f``) stands beside it.
+- The tree builder makes an H-tree over the register sinks and another over the 113 gates, with the gate tree's latency balanced against the register tree at its root. Each gate gets an H-tree of its own over its group.
+- Leaf clusters hold at most 20 sinks within 30 um. A slice channel is 18 um wide and 84 um tall, so a leaf never spans a whole channel. In release 1.0 one leaf over a whole channel was 100 ps slower than the rest.
+- Every tree buffer that drives other tree cells (the trunk) is SLVT, and the leaves are LVT. At SS an SLVT buffer is about 12% faster than its LVT twin and at FF about 6%, so the trunk shortens every path alike (run R08, trial T3: mean slow arrival from 383 to 335 ps, fast arrival from 204 to 192 ps, estimated at placement).
+- The SRAM clock pins are taken off before the tree is built, because the builder would hang them on a separate macro tree. Each SRAM then gets a leaf buffer (``BUFx12f``) at its pin edge, fed from the node that feeds the nearest slice register's leaf, so that the macro and its slice registers share their latency.
+- Clock nets are routed on M4 to M7, and nothing goes above M7, where the chip's grid runs. Their parasitics are estimated as M5 before routing.
+
+Latency balancing
+~~~~~~~~~~~~~~~~~
+
+The builder balances each H-tree on its own, but the gated branches join the register tree at different depths and the gates sit at different distances from their groups, so whole branches arrive early or late. In release 1.1 the group means at FF ranged from 176 to 221 ps and the ungated leaves from 169 to 241 ps, a spread of 78 ps at FF.
+
+After the build a balancing pass (flow/clock_balance.tcl) times the tree with both corners loaded and corrects it in rounds. Each sink is timed by its slow late arrival and its fast early arrival scaled to the slow corner's mean, averaged, so that a branch that stands out at either corner is corrected. The pass walks from the root and corrects the highest node whose whole subtree lies outside a window of ±10 ps around the target.
+
+- An early node gets a ``BUFx2`` ahead of its input, about 18 ps at SS and 8 ps at FF.
+- A late node gets a faster cell: first the SLVT flavour of the same outline, then the next size up (``BUFx4``, ``BUFx6f``, ``BUFx12f``; ``ICGx1`` to ``ICGx4``), which the detailed placement that follows makes legal.
+- In the first three rounds, a late node with no faster cell left is driven from its parent's input, so that the parent's stage leaves its path.
+
+The target is first the mean arrival. After the rounds with skipped levels the target moves up to the latest branch left, less the window, and later rounds only add delay buffers or faster cells, which settles within twelve rounds.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+The spread that the plan expects is the spread at placement plus what routing changes. Trial T8 of run R08 (the balancing of this plan on release 1.1's placement) gave 32.2, 21.8 and 19.3 ps at SS, TT and FF, estimated at placement, against 85.5, 81.1 and 79.2 ps for release 1.1 at the same stage. In release 1.1 routing lowered the mean arrival by 17.3, 10.5 and 6.7 ps and left the spread within 1.5 ps of the estimate (87.0, 80.8 and 77.8 ps routed). Per sink the change is not uniform: the routed arrivals at FF of release 1.1 differed from an estimate on its global-route database by 8 to 28 ps, 98% of them within 13.5 ps of each other. If routing widens the spread by that much, scaled to the other corners by their insertion delays (1.55 at SS, 1.19 at TT), the routed spread is about 53, 38 and 33 ps against the targets of 43.5, 40.4 and 38.9 ps. SS is then at risk, and a routed trim stage with flavour swaps only stands ready (see Routed trim).
+
+The mean insertion delay is set by the target of the last rounds. T8 gave 341.1, 262.2 and 220.4 ps (mid arrivals, placement estimate). Less release 1.1's routed change, that is about 324, 252 and 214 ps routed, against 338, 258 and 214 ps for release 1.1, so the FF mean has no margin of its own. The NIC top balances its tree against the routed figures of the release, which :doc:`integration` gives.
+
+The balancing metric averages the slow and the fast corner, so the window bounds their mean only. A group on target at SS can lie up to about 11 ps off at FF, because a ``BUFx2`` scales by 2.25 from FF to SS and the tree by about 1.55. The spread is therefore judged at each corner by the tree report (flow/tree_report.sh), and not by the balancing lines.
+
+Timing around the tree
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Hold between two leaf groups. A register behind a clock gate and an ungated neighbour share no tree cell, so the full difference between late and early arrival (about 31 ps at FF with the derates) counts against a scan link between them. Such links need hold delay in any tree, and balancing lowers the worst late capture less early launch (113.6 ps in release 1.1, 48.8 ps in T8, both at placement). The flow's hold repair adds that delay before routing, and the routed hold stage finishes it.
+- Shift mode. Hold does not depend on the period, and the shift constraints keep the uncertainty and derates, so the scan links hold in ``shift`` as in ``func``. The tree needs nothing of its own for ``shift``.
+- Setup. Balancing removes skew that helped some paths. The worst setup path of release 1.1 (``read_address`` into the flag store's read registers, +8.5 ps at SS) captured in ``u_flags``, 11.5 ps later than the top-level registers at placement. In T8 ``u_flags`` is 2.8 ps earlier, so that path loses about 14 ps before repair.
+- SRAMs. Each SRAM leaf is balanced to the target like any group. A late SRAM clock reduces hold on its write inputs (50 ps of input hold in the typical view), and an early one reduces hold on the read registers, which have about 150 ps. The flow's hold repair covers the write inputs.
+- Port registers. Sign-off holds every port register within 45 ps of the mean arrival. In T8 every register lies within 18.2 ps of the mean at SS and 10.4 ps at FF.
+
+Routed trim
+~~~~~~~~~~~
+
+After routing and extraction, a trim stage (flow/clock_trim.tcl) times the tree on the extracted parasitics and swaps the driver of every leaf group that lies more than 6 ps off the mean for another flavour of the same outline and pins: faster when late (RVT to LVT, LVT to SLVT), slower when early (SLVT to LVT, LVT to RVT). No wire moves, so nothing is routed again.
 
 Power and IR drop
 -----------------

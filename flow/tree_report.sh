@@ -29,7 +29,7 @@ for corner in SS TT FF; do
     else
       export TREE_SPEF="$parasitics"
     fi
-    openroad -no_init -exit -threads 4 "$here/tree_report.tcl" > "$out/tree_$corner.log" 2>&1
+    openroad -no_init -exit -threads "${TREE_THREADS:-4}" "$here/tree_report.tcl" > "$out/tree_$corner.log" 2>&1
   ) &
   pids+=($!)
 done

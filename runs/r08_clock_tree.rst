@@ -1,0 +1,94 @@
+R08 clock tree of release 1.2
+=============================
+
+Release 1.2 replaces the ``clk`` tree of release 1.1 with the tree of the Clock plan in :doc:`../doc/spec`: the builder's tree with an SLVT trunk, balanced branch by branch after the build. The RTL stays frozen at b6bf6b5, and the outline, macro placement, pins, port budgets and function are those of release 1.1. Run R08 is ``make`` in a fresh clone under /var/cache with an empty build folder. The clone was taken at 0cdfb79 for ``make place``; it was moved to 2df4fd4, which adds the balancing pass, for ``make route``.
+
+Release 1.1's tree
+------------------
+
+flow/tree_report.sh measured release 1.1's final database (R07) with sign-off's extracted parasitics, one session a corner. Arrivals are in ps; the mid arrival is the mean of the late and early arrival, which carry the 5% derates, and its mean is the insertion delay that :doc:`../doc/integration` gives (338, 258 and 214 ps). Sign-off's ``clock_arrival_clk`` figures of R07 are the same means (0.3384, 0.2579 and 0.2137 ns).
+
+.. code-block:: text
+
+   clock     sinks            corner   count     min      p1    mean     p99     max
+   clk       registers_mid    SS       13276   299.9   306.4   338.4   377.5   380.7
+   clk       registers_mid    TT       13276   224.0   231.5   257.9   297.0   300.8
+   clk       registers_mid    FF       13276   182.6   190.0   213.7   254.1   257.9
+   clk       srams_mid        SS           8   329.4   329.4   350.9   386.9   386.9
+   clk       srams_mid        FF           8   203.6   203.6   226.2   260.4   260.4
+   clk       spread_mid       SS   87.0 TT   80.8 FF   77.8
+   clk       spread_late      SS   92.3 TT   86.5 FF   83.6
+   clk       spread_early     SS   81.6 TT   75.0 FF   72.0
+   clock_buffers 1867, clock_gates 130, hold_buffers 4666, clock_wire_um 45566.5 (routed)
+
+By unit, the mean mid arrival at FF ranged from 203.6 ps (``u_arbiter``) and 204.9 ps (``u_slice_2``) to 221.5 ps (``u_flags``) and 231.3 ps (``u_slice_3``). The spread is mostly between branches: inside one gated group the registers lie within 5 to 10 ps, but the group means at FF ran from 176 to 221 ps, because the builder balances the register tree and the trees behind the 113 clock gates only coarsely. The targets of release 1.2 follow from this table: a spread of at most 43.5, 40.4 and 38.9 ps (mid arrivals) and a mean of at most 338.4, 257.9 and 213.7 ps at SS, TT and FF (checks/clock_tree.py).
+
+Trials after the tree
+---------------------
+
+Each trial ran the tree step of flow/cts.tcl on R07's placement (3_place.odb, identical byte for byte to R08's), with the balancing pass in a given form, and was measured with flow/tree_report.sh on parasitics estimated from the placement. Release 1.1's tree measured the same way is the first row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree
+     - Spread SS / TT / FF
+     - Mean SS / TT / FF
+     - Clock buffers
+   * - R07
+     - release 1.1
+     - 85.5 / 81.1 / 79.2
+     - 355.7 / 268.4 / 220.4
+     - 1,867
+   * - T1
+     - balancing by delay buffers and faster flavours, slow corner only, target the mean
+     - 55.2 / 55.2 / 60.6
+     - 358.2 / 270.5 / 222.3
+     - 1,998
+   * - T2
+     - as T1 with leaf clusters of 10 sinks within 20 um
+     - not measured: group means 336 to 435 ps after eight rounds
+     -
+     -
+   * - T3
+     - SLVT trunk, both corners in the metric, levels skipped in every round
+     - 56.3 / 38.1 / 29.2
+     - 316.1 / 244.9 / 208.0
+     - 2,200
+   * - T4
+     - as T3 with the target 6 ps under the mean and a window of 8 ps
+     - 124.9 / 89.3 / 72.1
+     - 318.4 / 250.6 / 216.8
+     - 2,302
+   * - T7
+     - as T3 with the slow corner weighted 0.7
+     - 105.9 / 73.9 / 57.3
+     - 315.6 / 244.3 / 207.4
+     - 2,171
+   * - T8
+     - SLVT trunk, levels skipped in the first 3 rounds only, then the target moved to the latest branch and delays alone
+     - 32.2 / 21.8 / 19.3
+     - 341.1 / 262.2 / 220.4
+     - 2,571
+   * - T9
+     - as T8 with the slow corner weighted 0.65
+     - 39.3 / 28.0 / 24.2
+     - 336.8 / 259.4 / 218.4
+     - 2,524
+
+T5 and T6 (no skipped levels, target at the 90th percentile of the branches) were stopped after seven rounds with the latest branches 33 to 44 ps outside the window, and T10 and T11 (levels skipped in four rounds, all leaves SLVT in T10) after eleven rounds with the range wider than after three. The cause was the same in each: a late node with no faster cell left can only be corrected by driving it from its parent's input, and once a few rounds have done that, further skips move loads between nets and push other branches out of the window (T10: 68 skips in round 4, group means 275 to 391 ps). T8 confines the skips to the first three rounds, then moves the target up to the latest branch left and corrects with delay buffers and faster cells only, which settled within the twelve rounds (group means 351.5 to 372.7 ps in the metric). T8's recipe is the one in flow/cts.tcl.
+
+T8's log:
+
+.. code-block:: text
+
+   BALANCE 1234 trunk buffers in the fastest flavour
+   BALANCE 13284 sinks, mean slow late arrival 335.4 ps, mean fast early arrival 191.9 ps
+   BALANCE target 335.4 ps
+   BALANCE round 1: group means 297.7 to 402.9 ps, 155 delay buffers, 40 faster cells, 5 levels skipped
+   BALANCE round 3: group means 310.0 to 369.0 ps, 17 delay buffers, 54 faster cells, 11 levels skipped
+   BALANCE target 361.4 ps after 3 rounds with skipped levels
+   BALANCE round 12: group means 351.5 to 372.7 ps, 0 delay buffers, 1 faster cells, 0 levels skipped
+
+The SLVT trunk alone lowered the mean slow late arrival from 383.1 to 335.4 ps and the fast early arrival from 204.3 to 191.9 ps, since SLVT gains more over LVT at SS than at FF. Moving the target up to the latest branch gave most of that back at FF, so T8's mean at FF equals release 1.1's at the same stage.

@@ -8,7 +8,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the port-level behaviour [doc
 
 ## Status
 
-This is **release 1.1** of `rosefish_cre`, signed off by run R07: `make release` in a fresh clone with an empty build folder, at commit 4602fed, ended with `SIGNOFF PASS rosefish_cre: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, and the project's own scripts passed. Release 1.1 is the commit tagged `v1.1`; its figures come from run R07 ([runs/r07_release_1_1.rst](runs/r07_release_1_1.rst)). The RTL is frozen at commit b6bf6b5, and the outline, pins, port budgets and function are those of release 1.0 (tag `v1.0`, run R06). Release 1.1 changes the timing hand-off: at least +6 ps of hold inside the block at every corner, for flat timing at the NIC top; a `shift` SDC that times all 13,744 scan stages; and SDC views written at each corner. The release notes are [doc/release.rst](doc/release.rst). Run R07 took the frozen RTL to a routed, filled database, GDS and hand-off views, ran `signoff run signoff/rosefish_cre.toml --release` whole (both modes at SS, TT and FF, the locked limits, the goals, the figures of runs/signoff.csv, re-recorded in this run with `make record`, and every planted fault) and the project's own scripts beside it. The table gives each target against that run.
+This is **release 1.1** of `rosefish_cre`, signed off by run R07: `make release` in a fresh clone with an empty build folder, at commit 4602fed, ended with `SIGNOFF PASS rosefish_cre: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, and the project's own scripts passed. Release 1.1 is commit 3abf77c (tag `v1.1`); its figures come from run R07 ([runs/r07_release_1_1.rst](runs/r07_release_1_1.rst)). The RTL is frozen at commit b6bf6b5, and the outline, pins, port budgets and function are those of release 1.0 (commit bf3c5d9, tag `v1.0`, run R06). Release 1.1 changes the timing hand-off: at least +6 ps of hold inside the block at every corner, for flat timing at the NIC top; a `shift` SDC that times all 13,744 scan stages; and SDC views written at each corner. The release notes are [doc/release.rst](doc/release.rst). Run R07 took the frozen RTL to a routed, filled database, GDS and hand-off views, ran `signoff run signoff/rosefish_cre.toml --release` whole (both modes at SS, TT and FF, the locked limits, the goals, the figures of runs/signoff.csv, re-recorded in this run with `make record`, and every planted fault) and the project's own scripts beside it. The table gives each target against that run.
 
 | Target | Limit | Measured (R07, release run) |
 |---|---|---|
@@ -68,6 +68,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants,faults`, the refe
 | `make release` | the same with `--release`: the release faults too, and nothing may be open |
 | `make record` | re-records runs/signoff.csv; run it only after a change that moves the figures, and commit the file with the run record that explains the move |
 | `make picture` | redraws doc/floorplan.png from the final database |
+| `make tree` | measures the clock trees of the final database at SS, TT and FF (flow/tree_report.sh): arrivals at every register and SRAM clock pin, spread, mean by unit, tree cells and clock wire |
+| `make check-tree` | holds the `clk` spread to half of release 1.1's and the mean insertion delay to release 1.1's (`make check-tree-fault` shows the measurement failing on bad inputs) |
 | `make check-views` | reads the views back as the NIC top would and times the final netlist from them (`make check-views-fault` shows it failing) |
 
 Each of `signoff`, `release` and `record` builds the views first, so on a new checkout it takes the whole flow.
