@@ -18,8 +18,8 @@ RELEASE := $(PLATFORM_DIR)/RELEASE
 # sign-off, so a change to them leaves the layout up to date.
 COMMON := flow/common.tcl constraints/func.sdc $(RELEASE)
 
-.PHONY: all platform release record own-checks picture synth floorplan place global-place cts route eco hold final views power-sources \
-	tree check-tree check-tree-fault \
+.PHONY: all platform release record own-checks picture synth floorplan place global-place cts route eco trim hold final views power-sources \
+	tree tree-picture check-tree check-tree-fault \
 	checks check-faults ci-flow ci signoff-early signoff clean
 
 all: final
@@ -80,9 +80,16 @@ eco: route
 		sh -c '$(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl'
 	@cat $(BUILD)/reports/5_eco.summary
 
+# ROUTED CLOCK TRIM (other flavours of the leaf drivers; no wire moves)
+trim: eco
+	@$(STAGE) trim --in flow/clock_trim.tcl flow/clock_balance.tcl flow/flavours.tcl $(COMMON) $(BUILD)/5_eco.odb \
+		$(BUILD)/5_route.spef --out $(BUILD)/5_trim.odb -- \
+		$(OPENROAD) flow/clock_trim.tcl
+	@grep "^TRIM" $(LOG_DIR)/trim.log
+
 # ROUTED HOLD REPAIR (slower flavours on the failing paths; no wire moves)
-hold: eco
-	@$(STAGE) hold --in flow/eco_hold.tcl flow/hold_report.tcl flow/flavours.tcl $(COMMON) $(BUILD)/5_eco.odb \
+hold: trim
+	@$(STAGE) hold --in flow/eco_hold.tcl flow/hold_report.tcl flow/flavours.tcl $(COMMON) $(BUILD)/5_trim.odb \
 		$(BUILD)/5_route.spef --out $(BUILD)/5_hold.odb $(BUILD)/reports/5_hold_corners.txt -- \
 		sh -c '$(OPENROAD) flow/eco_hold.tcl && $(OPENROAD) flow/hold_report.tcl'
 	@cat $(BUILD)/reports/5_hold_corners.txt $(BUILD)/reports/5_hold.summary
@@ -112,6 +119,11 @@ tree: final
 
 check-tree: tree
 	python3 checks/clock_tree.py $(BUILD)/tree/tree.txt
+
+# The tree over the floorplan, by level, for the run records.
+TREE_PICTURE ?= $(BUILD)/tree.png
+tree-picture: final
+	python3 flow/tree_picture.py $(TREE_DB) $(TREE_PICTURE)
 
 check-tree-fault: tree
 	bash tests/cases/tree_faults/run.sh $(BUILD)/tree $(TREE_DB) $(BUILD)/tree_faults

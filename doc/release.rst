@@ -4,7 +4,7 @@ Rosefish-CRE releases
 Release 1.1
 -----------
 
-Release 1.1 is the commit tagged ``v1.1``. It keeps everything that release 1.0 handed to the NIC top: the RTL frozen at b6bf6b5, the outline, the pins, the port budgets and the function. It changes the timing hand-off where the NIC top, reading it, would have fallen short, and the change is one run, R07 (runs/r07_release_1_1.rst): ``make release`` in a fresh clone with an empty build folder at 4602fed; the later commits change only documents and run records. Sign-off ended::
+Release 1.1 is commit 3abf77c (tag ``v1.1``). It keeps everything that release 1.0 handed to the NIC top: the RTL frozen at b6bf6b5, the outline, the pins, the port budgets and the function. It changes the timing hand-off where the NIC top, reading it, would have fallen short, and the change is one run, R07 (runs/r07_release_1_1.rst): ``make release`` in a fresh clone with an empty build folder at 4602fed; the later commits change only documents and run records. Sign-off ended::
 
    SIGNOFF PASS rosefish_cre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
@@ -111,7 +111,7 @@ Release 1.0
 
 Release 1.0 hands ``rosefish_cre`` to the NIC top. The block is the reproducible allreduce accumulator of one reduction engine: it adds FP64 values and peer partial sums into exact fixed-point sums in eight 256x128 single-port SRAMs, and drains them as correctly rounded FP64 results or as partial sums for the next engine, bit-identical in any order of arrival. It is one flat hard block on ASAP7 at 1.1 GHz, an L of 273.024 um by 181.98 um whose notch is left to the transmit scheduler.
 
-Release 1.0 is the commit tagged ``v1.0``. Its RTL, constraints and flow are those of commit d8f01ad, at which run R06 (runs/r06_release.rst) ran ``make release`` in a fresh clone with an empty build folder. The later commits change only documents and run records. Sign-off ended::
+Release 1.0 is commit bf3c5d9 (tag ``v1.0``). Its RTL, constraints and flow are those of commit d8f01ad, at which run R06 (runs/r06_release.rst) ran ``make release`` in a fresh clone with an empty build folder. The later commits change only documents and run records. Sign-off ended::
 
    SIGNOFF PASS rosefish_cre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 

@@ -12,7 +12,7 @@ source [file dirname [info script]]/flavours.tcl
 # enable stays free, so that the scan links are repaired with the functional
 # paths.
 set corners {SS TT FF}
-load_routed_checkpoint 5_eco.odb $corners
+load_routed_checkpoint 5_trim.odb $corners
 set ::clock_tree_built 1
 read_constraints func
 foreach corner $corners {
