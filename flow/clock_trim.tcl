@@ -17,6 +17,7 @@ foreach corner $corners {
 }
 
 set trim_window 6.0
+set trim_offset 0.0
 set trim_rounds 3
 set setup_guard 15.0
 
@@ -95,19 +96,20 @@ foreach iterm [get_clock_sinks [[ord::get_db_block] findNet clk]] {
   incr count
 }
 set ::balance_scale [expr {$late_sum / $early_sum}]
-set target [expr {$late_sum / $count}]
+set target [expr {$late_sum / $count - $trim_offset}]
 puts [format "TRIM %d sinks, target %.1f ps, mean fast early arrival %.1f ps" $count $target [expr {$early_sum / $count}]]
 
-# Setup through each group is read once, before any swap: after many swaps
-# in one session the incremental timing has misreported setup (eco_hold.tcl).
+# Setup through each group outside half the window is read once, before
+# any swap: after many swaps in one session the incremental timing has
+# misreported setup (eco_hold.tcl).
 time_tree
 foreach {name mean} [clock_groups] {
-  if {$name eq "root"} {
+  if {$name eq "root" || abs($mean - $target) <= $trim_window / 2} {
     continue
   }
   set inst [[ord::get_db_block] findInst $name]
-  set guard_setup($name,faster) [group_setup $inst faster]
-  set guard_setup($name,slower) [group_setup $inst slower]
+  set direction [expr {$mean > $target ? "faster" : "slower"}]
+  set guard_setup($name,$direction) [group_setup $inst $direction]
 }
 
 set swaps 0

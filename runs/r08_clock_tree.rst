@@ -92,3 +92,43 @@ T8's log:
    BALANCE round 12: group means 351.5 to 372.7 ps, 0 delay buffers, 1 faster cells, 0 levels skipped
 
 The SLVT trunk alone lowered the mean slow late arrival from 383.1 to 335.4 ps and the fast early arrival from 204.3 to 191.9 ps, since SLVT gains more over LVT at SS than at FF. Moving the target up to the latest branch gave most of that back at FF, so T8's mean at FF equals release 1.1's at the same stage.
+
+The run
+-------
+
+In R08 the tree step reproduced T8 round for round (the same BALANCE lines), and the stages before routing compare with R07 as follows:
+
+.. code-block:: text
+
+   R07  4_cts     setup WNS  11.2 ps  TNS 0.0 ps  hold WNS  9.8 ps  cells 77846  cell area 11398 um2
+   R08  4_cts     setup WNS  10.1 ps  TNS 0.0 ps  hold WNS  9.0 ps  cells 77287  cell area 11365 um2
+   R07  5_1_grt   setup WNS   5.4 ps  TNS 0.0 ps  hold WNS 10.0 ps  cells 79036  cell area 11530 um2
+   R08  5_1_grt   setup WNS   5.1 ps  TNS 0.0 ps  hold WNS 10.0 ps  cells 78701  cell area 11518 um2
+
+The tree step took 729 s (R07: 874 s, with trials beside it) and global route 1,525 s (R07: 1,978 s). The tree report on the same parasitics as R07's rows (estimated from the placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Spread SS / TT / FF
+     - Mean SS / TT / FF
+     - Hold buffers
+   * - R07 after the tree
+     - 85.5 / 81.1 / 79.2
+     - 355.7 / 268.4 / 220.4
+     - 3,883
+   * - R08 after the tree
+     - 32.2 / 21.8 / 19.3
+     - 341.1 / 262.2 / 220.4
+     - 2,621
+   * - R07 at global route
+     - 85.5 / 81.1 / 79.2
+     - 355.7 / 268.4 / 220.5
+     - 4,666
+   * - R08 at global route
+     - 32.3 / 21.7 / 19.4
+     - 341.1 / 262.2 / 220.4
+     - 3,586
+
+At global route the spread lay 11, 19 and 19 ps inside its targets. The mean at FF equalled release 1.1's at the same stage, so that target had no margin of its own before routing, and rested on routing lowering the mean as it did in release 1.1 (by 6.7 ps at FF). Detailed routing was started on that basis, with the routed trim stage to correct what routing moved.
