@@ -108,7 +108,7 @@ A second reading of the fixed plan found five more cases. Nothing was run for it
 Clock plan of release 1.2
 -------------------------
 
-The clock plan of :doc:`spec` was rewritten for release 1.2 and then read apart from its writing, with the requirements, the specification, the floorplan and the measured trees of release 1.1 and trial T8. Concrete cases were worked through the new tree by hand. The serious findings, with the figures computed for them, are below. Run R08 is the whole run of the new tree.
+The clock plan of :doc:`spec` was rewritten for release 1.2 and then read apart from its writing, with the requirements, the specification, the floorplan and the measured trees of release 1.1 and trial T8. Concrete cases were worked through the new tree by hand. The serious findings, with the figures computed for them, are below. Run R08 is the first whole run of the new tree, routed, trimmed and judged against the targets of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -123,37 +123,37 @@ The clock plan of :doc:`spec` was rewritten for release 1.2 and then read apart 
      - A scan link from a gated group to a neighbouring ungated leaf at FF (``u_ingress.u_convert_0.fraction[21]`` to ``u_ingress.entries[69]``) shares no tree cell, so the 30.7 ps between late and early arrival counts in full. With clock-to-output of 28 ps, scan-input hold of 6.5 ps and 8 ps of uncertainty, the bare link misses hold by 17 ps at equal arrivals and by 36 ps at T8's spread. R07 has 126 such links and 294 more between gates that share at most four tree cells.
      - serious
      - Balancing lowers the worst late capture less early launch from 113.6 to 48.8 ps (placement), which cuts the delay each link needs. The rest is hold delay, added by the flow's hold repair before routing and finished by the routed hold stage. Hanging each gate on the register tree beside its group, so that neighbours share the trunk, is a change of structure left open for a later tree.
-     - R08 sign-off hold at FF in both modes, and the hold buffer count against R07
+     - R08: hold +8.0 ps at FF after the routed hold stage (83 swaps), with 3,586 hold buffers against R07's 4,666.
    * - C2
      - The plan's first derivation of the spread gave 46 ps at SS against its own target of 43.5 ps, and took the routed change of release 1.1 from the wrong tables. With T8's measured spreads and the full per-sink change of routing, SS comes to about 53 ps.
      - serious
      - The derivation now starts from T8's measured spreads and release 1.1's measured change, names SS as the corner at risk, and a routed trim stage of flavour swaps stands ready.
-     - R08 routed tree report (``make check-tree``)
+     - R08 routed tree report: the routed spread came to 49.5, 42.3 and 43.2 ps before the trim, wider than derived, because routing moved whole gated subtrees, and 39.6, 34.8 and 38.6 ps (mid) after it. The late spread at FF (42.6 ps against 41.8) stays open in signoff/pending.
    * - C3
      - The balancing metric averages slow late and scaled fast early arrivals, so a group on target in the metric can lie 11.4 ps off at FF, and two groups 22.9 ps apart.
      - serious
      - The spread is judged at each corner by the tree report, not by the balancing lines. The metric stays, because T8's spreads at each corner (32.2, 21.8 and 19.3 ps) lie within the targets at placement.
-     - R08 tree report at each corner
+     - R08 tree report at each corner, after the tree (32.2, 21.8 and 19.3 ps) and routed (see C2).
    * - C4
      - T8 used all twelve rounds and still changed a cell in the last one, ending 1.3 ps outside the window. One ``BUFx2`` is about 16 ps of the metric, most of the window.
      - serious
      - None in the pass. Its last line gives the range, and the tree report judges the result at each corner after the tree, at global route and routed.
-     - R08 cts log (``BALANCE`` lines) and tree reports
+     - R08 cts log: the same twelve rounds as T8, ending at 351.5 to 372.7 ps in the metric.
    * - C5
      - The worst setup path of release 1.1 (``read_address`` into ``u_flags.read_flags``, +8.5 ps at SS) captured 11.5 ps later than the top-level registers. In T8 that skew is gone, so the path comes to about -6 ps before repair.
      - serious
      - Setup repair after the tree and at global route, as in every release. If the routed setup at SS falls under +8.5 ps, the path and its skew are listed.
-     - R08 setup at SS, after the tree, at global route and at sign-off
+     - R08: setup at SS +10.1 ps after the tree, +5.1 ps at global route and +0.2 ps after the routed repair, on the flag store's read registers as predicted. Open in signoff/pending.
    * - C6
      - The SRAM leaf shares no tree cell with its slice's read registers, and in trial T3 it trailed them by 3.6 to 25.6 ps. A late SRAM clock eats into the 50 ps input hold of the write path from the ``sum`` registers. The plan gave no direction for the SRAM's residual skew.
      - serious
      - The plan now states that each SRAM leaf is balanced to the target like any group and that the write inputs' hold is covered by the flow's hold repair. Setting the SRAM leaves ahead of their slices is left for a later tree.
-     - R08 sign-off hold at the SRAM inputs at FF (an estimate, on the typical-only SRAM model)
+     - R08 hold at FF, +8.0 ps over every endpoint, SRAM inputs included (an estimate, on the typical-only SRAM model).
    * - C7
      - The new tree moves the mean insertion delay (T8 less release 1.1's routed change: about 324, 252 and 214 ps against 338, 258 and 214 ps), so a NIC top balanced to release 1.1's figures would be 14 ps off at SS, and the boundary margins move.
      - serious
      - :doc:`integration` gives the routed insertion delays and boundary margins of the release that carries the new tree.
-     - R08 views and boundary reports
+     - R08 tree report: routed means of 329.0, 255.6 and 216.8 ps. They are published with the release that carries a tree meeting its targets.
 
 Minor findings of the same reading: the target move cancels most of the SLVT trunk's gain at FF (early mean from 191.9 back to 205.0 ps at placement); the clock buffers grow from 1,867 to about 2,571; clock slew after the pass was not reported in T8; the plan did not name the port skew check; shift mode needs a sentence; and larger ``BUF`` and ``ICG`` sizes are not the same outline. The plan now covers the port skew, shift mode and the outlines, and R08's sign-off reports the slew, the power and the SLVT share.
 

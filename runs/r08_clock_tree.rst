@@ -132,3 +132,102 @@ The tree step took 729 s (R07: 874 s, with trials beside it) and global route 1,
      - 3,586
 
 At global route the spread lay 11, 19 and 19 ps inside its targets. The mean at FF equalled release 1.1's at the same stage, so that target had no margin of its own before routing, and rested on routing lowering the mean as it did in release 1.1 (by 6.7 ps at FF). Detailed routing was started on that basis, with the routed trim stage to correct what routing moved.
+
+Routed tree
+-----------
+
+Detailed routing took 8,945 s at 12 threads (R07: 8,880 s) and ended with no violation, through 23,393, 2,100, 1,189 and 33 markers after the first four passes (R07: 22,048, 2,341 and 1,170 after the first three). The routed timing repair then left setup short of release 1.1:
+
+.. code-block:: text
+
+   R07  5_route   setup WNS -32.6 ps  TNS -103.6 ps  hold WNS 1.6 ps  cells 79036  cell area 11530 um2
+   R08  5_route   setup WNS -22.6 ps  TNS -108.4 ps  hold WNS 4.5 ps  cells 78701  cell area 11518 um2
+   R07  5_eco     setup WNS   8.5 ps  TNS    0.0 ps  hold WNS 1.6 ps  cells 79036  cell area 11530 um2
+   R08  5_eco     setup WNS   0.2 ps  TNS    0.0 ps  hold WNS 4.5 ps  cells 78701  cell area 11518 um2
+
+The tree report on 5_eco.odb with its extracted parasitics (the extraction that sign-off repeats), against release 1.1's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R07 (release 1.1)
+     - R08 routed
+     - Target
+   * - ``clk`` spread, mid arrivals, SS / TT / FF
+     - 87.0 / 80.8 / 77.8 ps
+     - 49.5 / 42.3 / 43.2 ps
+     - 43.5 / 40.4 / 38.9 ps
+   * - ``clk`` spread, late arrivals, SS / TT / FF
+     - 92.3 / 86.5 / 83.6 ps
+     - 53.5 / 47.0 / 47.4 ps
+     - 46.1 / 43.2 / 41.8 ps
+   * - ``clk`` spread, early arrivals, SS / TT / FF
+     - 81.6 / 75.0 / 72.0 ps
+     - 45.9 / 37.8 / 39.0 ps
+     - 40.8 / 37.5 / 36.0 ps
+   * - Mean insertion delay, SS / TT / FF
+     - 338.4 / 257.9 / 213.7 ps
+     - 327.6 / 254.7 / 216.2 ps
+     - at most release 1.1's
+   * - Setup at SS after the routed repair
+     - +8.5 ps
+     - +0.2 ps
+     - at least +8.5 ps
+   * - Clock buffers (tree cells, dummy loads included)
+     - 1,867
+     - 2,571
+     -
+   * - Hold buffers
+     - 4,666
+     - 3,586
+     - reported
+   * - Clock wire
+     - 45,566 um
+     - 46,228 um
+     - reported
+
+Routing widened the spread from 19.4 to 43.2 ps at FF and lowered the mean by only 4.2 ps there (release 1.1: 6.7 ps). The spread moved by whole gated subtrees, not leaf by leaf: at FF (late arrivals) the leaf groups ranged from 212.7 ps, all under the gate of ``u_egress.gen_entry[1]``, to 253 to 256 ps under ``u_slice_0.drain_clk`` and ``u_slice_0.history_1_clk`` and 254 to 259 ps under ``u_flags.gen_group[9].bank_b_clk``, while inside a group the registers lie within 3 ps (95% of groups). Those subtrees lay inside the balancing window with parasitics estimated from the placement, so the estimate misjudges a subtree's own wiring by up to about 20 ps at FF. Balancing on placement estimates therefore cannot meet the targets, and flavour swaps after routing move a subtree by a few ps per stage at FF, which is too little for 20 ps.
+
+The setup loss is finding C5 of the design review, as predicted: the five worst endpoints are the flag store's read registers (``u_flags.read_flags[0..7]``, +0.2 to +9.8 ps), reached from ``read_address`` through the flag store's multiplexers. Their clock no longer arrives late (350 ps at SS against 352.9 ps at the launching register), and their outputs have 669 ps or more of setup slack, so a later capture clock on that group of eight registers would give the margin back. The normalizers' ``lower_set`` registers follow at +4.1 to +10.8 ps.
+
+Routed trim and hold
+--------------------
+
+The routed trim stage (flow/clock_trim.tcl) then swapped 586 leaf drivers for another flavour (475, 109 and 2 in its three rounds), which narrowed the group means in the balancing metric from 329.6 to 385.5 ps to 334.0 to 380.2 ps. The groups left at both ends had no flavour left in their direction. The tree report on 5_trim.odb:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R08 before the trim
+     - R08 after the trim
+     - Target
+   * - Spread, mid arrivals, SS / TT / FF
+     - 49.5 / 42.3 / 43.2 ps
+     - 39.6 / 34.8 / 38.6 ps
+     - 43.5 / 40.4 / 38.9 ps
+   * - Spread, late arrivals, SS / TT / FF
+     - 53.5 / 47.0 / 47.4 ps
+     - 42.2 / 39.3 / 42.6 ps
+     - 46.1 / 43.2 / 41.8 ps
+   * - Spread, early arrivals, SS / TT / FF
+     - 45.9 / 37.8 / 39.0 ps
+     - 37.2 / 30.9 / 34.7 ps
+     - 40.8 / 37.5 / 36.0 ps
+   * - Mean insertion delay, SS / TT / FF
+     - 327.6 / 254.7 / 216.2 ps
+     - 329.0 / 255.6 / 216.8 ps
+     - 338.4 / 257.9 / 213.7 ps
+
+A trial of the trim with its target 6 ps under the mean (run in a scratch folder on the same 5_eco.odb) swapped 293 drivers and gave the same spreads at FF (38.6 and 42.6 ps) and a mean of 216.2 ps at FF, so the remaining misses do not move with the trim's target: the latest and earliest groups are whole subtrees whose drivers have no flavour left to give.
+
+The routed hold repair, in its fresh session, then read:
+
+.. code-block:: text
+
+   SS setup 0.245 hold 20.863
+   TT setup 153.458 hold 13.252
+   FF setup 230.547 hold 8.008
+
+Hold meets the +6 ps of release 1.1 at every corner, with 83 hold swaps (R07: 70) and no buffer. Two targets of release 1.2 are missed by this tree and stand in signoff/pending: the late spread at FF (42.6 against 41.8 ps) with the mean insertion at FF (216.8 against 213.7 ps), and setup at SS (+0.2 against +8.5 ps). All other tree targets are met after the trim.

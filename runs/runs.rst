@@ -286,3 +286,53 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 79,036
      - 11,530 um2
      - :doc:`r07_release_1_1`
+   * - R08
+     - tree of release 1.2, balanced (placement estimate)
+     - +10.1 ps
+     - 0
+     - +9.0 ps
+     -
+     -
+     - 77,287
+     - 11,365 um2
+     - :doc:`r08_clock_tree`
+   * - R08
+     - global route
+     - +5.1 ps
+     - 0
+     - +10.0 ps
+     - 0
+     -
+     - 78,701
+     - 11,518 um2
+     - :doc:`r08_clock_tree`
+   * - R08
+     - detailed route, extracted
+     - -22.6 ps
+     - -108.4 ps
+     - +4.5 ps
+     -
+     - 0
+     - 78,701
+     - 11,518 um2
+     - :doc:`r08_clock_tree`
+   * - R08
+     - threshold-swap repair
+     - +0.2 ps
+     - 0
+     - +4.5 ps
+     -
+     - 0
+     - 78,701
+     - 11,518 um2
+     - :doc:`r08_clock_tree`
+   * - R08
+     - routed clock trim and hold repair, final
+     - +0.2 ps
+     - 0
+     - +8.0 ps
+     -
+     - 0
+     - 78,701
+     - 11,518 um2
+     - :doc:`r08_clock_tree`

@@ -32,6 +32,8 @@ This is **release 1.1** of `rosefish_cre`, signed off by run R07: `make release`
 
 SRAM timing rests on the kit's typical-only model with a 10% derate, so the timing figures are estimates in that respect. Power on the `workload` run is 72.6 mW at SS, also an estimate for the same reason. The first plan estimated 50,000 instances; the registers of the egress FIFO, the normalizer pipelines and the slices took the count to 70,078, and [doc/spec.rst](doc/spec.rst) now plans about 70,000.
 
+Release 1.2, a `clk` tree planned from the floorplan, is in progress and not released. Its plan is the Clock plan of [doc/spec.rst](doc/spec.rst): the tree builder's tree with an SLVT trunk, balanced branch by branch after the build, and a routed trim that swaps flavours of leaf drivers. Its first whole run, R08 ([runs/r08_clock_tree.rst](runs/r08_clock_tree.rst)), took the frozen RTL through routing, the routed repairs and the final database in a fresh clone. Against release 1.1 it narrowed the `clk` spread (mid arrivals) from 87.0, 80.8 and 77.8 ps to 39.6, 34.8 and 38.6 ps at SS, TT and FF, cut the hold buffers from 4,666 to 3,586 and kept hold at +20.9, +13.3 and +8.0 ps. It misses two targets of release 1.2, which stand in [signoff/pending](signoff/pending): the spread of late arrivals at FF (42.6 ps against 41.8) with the mean insertion delay at FF (216.8 ps against 213.7), and setup at SS (+0.2 ps against release 1.1's +8.5). The cause is in the run record: the tree was balanced on parasitics estimated from the placement, and routing moved whole gated subtrees by up to about 20 ps at FF. Until a tree meets every target, release 1.1 is the release, and its figures below stand.
+
 The boundary leaves the NIC top these margins (run R07, `func` mode). [doc/integration.rst](doc/integration.rst) gives every port group at SS, TT and FF.
 
 | Path | From | To | Slack | Corner |
@@ -45,7 +47,7 @@ The boundary leaves the NIC top these margins (run R07, `func` mode). [doc/integ
 
 The whole run passes the locked limits, function (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), logic (size, equivalence, RTL match, structure, crossings), layout (placement, macros, grid, routing, power, IR), the DRC and LVS decks, timing (corners, parasitics, slack, clocks, sdc, constrained, exceptions, electrical), the goals, the record of runs/signoff.csv and the planted faults. The kit has no antenna rules, so `antenna` has nothing to judge. The DRC deck ran on the 107 of the die's 532 windows that sign-off samples, so the other 425 were not checked. No view is committed, so `rebuilt` has nothing to judge. The project's own scripts pass on the final database and netlist: L utilization, SLVT share, withdrawn macro, floorplan and scan targets, scan shift through all nine chains, the four-state reset check, the notch check of the L-shaped LEF (which fails, as it should, on the bounding-box abstract), and the view check, which reads the abstract, the three timing models, the netlist, the SPEF and the six SDC files back, times the netlist at each file's corner and counts the scan stages that the `shift` files leave untimed (it fails, as it should, on an abstract with a pin removed, on a changed input budget, on release 1.0's `shift` SDC, which times 2,685 of the 13,744 stages, and on `shift` constraints without the ring gates' exception).
 
-Nothing is open in [signoff/pending](signoff/pending). Known gaps, each listed in the release notes: the hold margin comes from a routed repair that slows cells on the failing paths, because the clock tree itself still spreads the registers of `clk` over about 70 ps at FF, and a rebuilt tree was not run; the ingress and ring pins are packed at two tracks rather than spread over their edges as first planned; a change after routing that adds cells costs a full detailed route, because this flow cannot yet keep the untouched wires; no timing run of the NIC top with the views, and no flat timing of the block inside it, was made here.
+Release 1.1 left nothing open; the rows now in [signoff/pending](signoff/pending) are those of release 1.2 above. Known gaps of release 1.1, each listed in the release notes: the hold margin comes from a routed repair that slows cells on the failing paths, because the clock tree itself still spreads the registers of `clk` over about 70 ps at FF (the tree of release 1.2 is the work on it); the ingress and ring pins are packed at two tracks rather than spread over their edges as first planned; a change after routing that adds cells costs a full detailed route, because this flow cannot yet keep the untouched wires; no timing run of the NIC top with the views, and no flat timing of the block inside it, was made here.
 
 ## Tools
 
