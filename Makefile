@@ -66,7 +66,7 @@ cts: place
 
 # ROUTING
 route: cts
-	@$(STAGE) global_route --in flow/global_route.tcl $(COMMON) $(BUILD)/4_cts.odb --out $(BUILD)/5_1_grt.odb -- \
+	@$(STAGE) global_route --in flow/global_route.tcl flow/routing_layers.tcl $(COMMON) $(BUILD)/4_cts.odb --out $(BUILD)/5_1_grt.odb -- \
 		$(OPENROAD) flow/global_route.tcl
 	@cat $(BUILD)/reports/5_1_grt.summary
 	@$(STAGE) detail_route --in flow/detail_route.tcl $(COMMON) $(BUILD)/5_1_grt.odb --out $(BUILD)/5_route.odb -- \

@@ -1,17 +1,9 @@
 #!/usr/bin/env python3
-"""Clock tree targets of release 1.2, on the table of flow/tree_report.sh.
-
-    python3 checks/clock_tree.py TREE_TABLE
-
-The spread of clk arrivals over every register and SRAM clock pin must be at
-most half of release 1.1's (run R07, routed and extracted), for the late,
-early and mid arrivals at each corner, and the mean mid arrival (the
-insertion delay given to the NIC top) no higher than release 1.1's.
-"""
 import re
 import sys
 
-# Release 1.1, run R07: 6_final.odb with its extracted parasitics.
+# Release 1.1, run R07, routed and extracted. The spread of each kind of
+# arrival must be at most half of these, and the mean no higher.
 R07_SPREAD = {
     "mid": {"SS": 87.0, "TT": 80.8, "FF": 77.8},
     "late": {"SS": 92.3, "TT": 86.5, "FF": 83.6},

@@ -475,6 +475,8 @@ The mean insertion delay is set by the target of the last rounds. T8 gave 341.1,
 
 The balancing metric averages the slow and the fast corner, so the window bounds their mean only. A group on target at SS can lie up to about 11 ps off at FF, because a ``BUFx2`` scales by 2.25 from FF to SS and the tree by about 1.55. The spread is therefore judged at each corner by the tree report (flow/tree_report.sh), and not by the balancing lines.
 
+Run R08 built this tree and found the derivation short. Routing moved whole gated subtrees, not single leaves, by up to about 20 ps at FF against the placement estimate, so the routed spread before the trim was 49.5, 42.3 and 43.2 ps, and 39.6, 34.8 and 38.6 ps after it, with the mean at FF 216.8 ps. A global-route estimate follows the routed tree far better (runs/r08_clock_tree.rst), and the next tree is balanced on it.
+
 Timing around the tree
 ~~~~~~~~~~~~~~~~~~~~~~
 

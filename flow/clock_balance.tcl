@@ -1,13 +1,3 @@
-# Latency balancing of a built clock tree, sourced by cts.tcl.
-#
-# The tree builder balances the register tree and the trees behind the clock
-# gates only coarsely, so whole branches of the built tree arrive early or
-# late. Each round times the tree, walks it from the root and corrects the
-# highest node whose whole subtree lies off the target window: a late node is
-# made faster (a faster flavour, then a larger size of the same cell), an
-# early one gets a delay buffer ahead of its input. A node inside the window,
-# or with sinks on both sides of it, passes the walk on to its children.
-
 set balance_delay_master BUFx2_ASAP7_75t_L
 set balance_speedups {
   BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
@@ -261,6 +251,9 @@ proc speed_clock_trunk {root_net {leaves 0}} {
   puts "BALANCE $count trunk buffers in the fastest flavour"
 }
 
+# The builder balances the register tree and the trees behind the clock
+# gates only coarsely, so whole branches arrive early or late. Each round
+# corrects the highest node whose whole subtree lies off the window.
 proc balance_clock_tree {root_net target window step rounds {skip 0} {weight 0.5}} {
   set block [ord::get_db_block]
   set ::balance_skip [expr {$skip > 0}]

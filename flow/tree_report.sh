@@ -1,17 +1,8 @@
 #!/usr/bin/env bash
-# Clock tree figures of a database at SS, TT and FF, one session a corner
-# (flow/tree_report.tcl), gathered in one table (flow/tree_table.py).
-#
-#   bash flow/tree_report.sh DB PARASITICS OUT_DIR
-#
-# PARASITICS is a SPEF file (read at every corner) or the word 'placement'
-# (estimated from the placement). OUT_DIR gets tree_SS.txt, tree_TT.txt,
-# tree_FF.txt, their logs and tree.txt, the table. Exits non-zero when a
-# corner fails or a figure is missing.
 set -euo pipefail
 here="$(cd "$(dirname "$0")" && pwd)"
 if [ $# -ne 3 ]; then
-  echo "usage: tree_report.sh DB PARASITICS OUT_DIR" >&2
+  echo "usage: tree_report.sh DB SPEF|placement|global_route OUT_DIR" >&2
   exit 2
 fi
 db="$1"; parasitics="$2"; out="$3"
@@ -24,8 +15,8 @@ pids=()
 for corner in SS TT FF; do
   (
     export TREE_DB="$db" TREE_CORNER="$corner" TREE_OUT="$out/tree_$corner.txt"
-    if [ "$parasitics" = placement ]; then
-      export TREE_ESTIMATE=placement
+    if [ "$parasitics" = placement ] || [ "$parasitics" = global_route ]; then
+      export TREE_ESTIMATE="$parasitics"
     else
       export TREE_SPEF="$parasitics"
     fi

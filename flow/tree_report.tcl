@@ -1,23 +1,3 @@
-# CLOCK TREE FIGURES, ONE CORNER
-# Measures the clock trees of a database at one corner, in a session of its
-# own (with several corners loaded, one corner's delays can leak into
-# another's). For each clock: the late, early and mid arrival at every
-# register clock pin and at the SRAM clock pins (count, minimum, 1st
-# percentile, mean, 99th percentile, maximum), the spread (maximum less
-# minimum over registers and SRAMs), the mean mid arrival by unit, and for
-# the block: clock buffers, clock gates, the flow's hold buffers and the clock
-# nets' wire length. The late and early arrivals carry the constraints'
-# derates; the mid arrival is their mean, the figure by which the insertion
-# delays of release 1.1 were given (338, 258 and 214 ps).
-#
-#   TREE_DB       database to read
-#   TREE_CORNER   SS, TT or FF
-#   TREE_SPEF     parasitics to read; or
-#   TREE_ESTIMATE placement: parasitics estimated from the placement
-#   TREE_OUT      figures file to write (key value ... lines)
-#
-# Any missing input, unread corner or empty figure stops the session with an
-# error and leaves no figures file.
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/flavours.tcl
 
@@ -26,6 +6,10 @@ proc fail {message} {
   exit 1
 }
 
+# INPUTS
+# One corner a session: with several loaded, one corner's delays can leak
+# into another's. The mid arrival is the mean of the late and early ones,
+# the figure in which the insertion delays of release 1.1 were given.
 foreach name {TREE_DB TREE_CORNER TREE_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
@@ -63,8 +47,13 @@ if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
 } elseif {[info exists ::env(TREE_ESTIMATE)] && $::env(TREE_ESTIMATE) eq "placement"} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
+} elseif {[info exists ::env(TREE_ESTIMATE)] && $::env(TREE_ESTIMATE) eq "global_route"} {
+  source [file dirname [info script]]/routing_layers.tcl
+  global_route
+  estimate_parasitics -global_routing
+  set parasitics "estimated from a global route"
 } else {
-  fail "neither TREE_SPEF nor TREE_ESTIMATE=placement is given"
+  fail "neither TREE_SPEF nor TREE_ESTIMATE (placement or global_route) is given"
 }
 
 set block [ord::get_db_block]
@@ -110,6 +99,8 @@ foreach clock $clocks {
   set mid($clock) {}
   set sram_mid($clock) {}
 }
+# Names of one letter are kept out of the top level: with a global route in
+# the session, a variable named e was lost in the loop below.
 set unarrived 0
 set pins {}
 foreach pin [get_pins -hierarchical */CLK] {
@@ -135,24 +126,24 @@ foreach pin $pins {
     continue
   }
   set clock [get_name [lindex $pin_clocks 0]]
-  set l [arrival $pin max]
-  set e [arrival $pin min]
-  if {$l eq "" || $e eq ""} {
+  set late_arrival [arrival $pin max]
+  set early_arrival [arrival $pin min]
+  if {$late_arrival eq "" || $early_arrival eq ""} {
     incr unarrived
     continue
   }
   if {$kind eq "register"} {
-    lappend late($clock) $l
-    lappend early($clock) $e
-    lappend mid($clock) [expr {($l + $e) / 2.0}]
+    lappend late($clock) $late_arrival
+    lappend early($clock) $early_arrival
+    lappend mid($clock) [expr {($late_arrival + $early_arrival) / 2.0}]
     if {![regexp {^([^./]+)[./]} $name -> unit]} {
       set unit top
     }
-    lappend unit_mid($clock,$unit) [expr {($l + $e) / 2.0}]
+    lappend unit_mid($clock,$unit) [expr {($late_arrival + $early_arrival) / 2.0}]
   } else {
-    lappend sram_late($clock) $l
-    lappend sram_early($clock) $e
-    lappend sram_mid($clock) [expr {($l + $e) / 2.0}]
+    lappend sram_late($clock) $late_arrival
+    lappend sram_early($clock) $early_arrival
+    lappend sram_mid($clock) [expr {($late_arrival + $early_arrival) / 2.0}]
   }
 }
 

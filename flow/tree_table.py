@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Gather the clock tree figures of flow/tree_report.tcl into one table.
-
-    python3 flow/tree_table.py tree_SS.txt tree_TT.txt tree_FF.txt
-
-Each file is one corner's figures. Exits 1, naming the cause, when a file is
-missing, a line cannot be read, or a figure that the table needs is absent.
-"""
 import sys
 
 STATS = ["count", "min", "p1", "mean", "p99", "max"]

@@ -191,6 +191,14 @@ Routing widened the spread from 19.4 to 43.2 ps at FF and lowered the mean by on
 
 The setup loss is finding C5 of the design review, as predicted: the five worst endpoints are the flag store's read registers (``u_flags.read_flags[0..7]``, +0.2 to +9.8 ps), reached from ``read_address`` through the flag store's multiplexers. Their clock no longer arrives late (350 ps at SS against 352.9 ps at the launching register), and their outputs have 669 ps or more of setup slack, so a later capture clock on that group of eight registers would give the margin back. The normalizers' ``lower_set`` registers follow at +4.1 to +10.8 ps.
 
+The tree as routed, drawn by ``make tree-picture`` (flow/tree_picture.py) from R08's final database, with release 1.1's for comparison. Each tree cell is a square coloured by its level and joined to its driver, clock gates are magenta, and the 704 delay buffers of the balancing pass are black diamonds. The trunk runs from the root by the ``clk`` pin on the left edge to the middle of the block and out to the slices' channels and the left column. R08 has the same builder's tree as release 1.1 (1,868 buffers, 778 dummy loads, 113 gates in 14 levels), with the delay buffers added on the early branches, which deepens the tree to 15 levels.
+
+.. image:: r08_tree.png
+   :width: 100%
+
+.. image:: r07_tree.png
+   :width: 100%
+
 Routed trim and hold
 --------------------
 
@@ -231,3 +239,62 @@ The routed hold repair, in its fresh session, then read:
    FF setup 230.547 hold 8.008
 
 Hold meets the +6 ps of release 1.1 at every corner, with 83 hold swaps (R07: 70) and no buffer. Two targets of release 1.2 are missed by this tree and stand in signoff/pending: the late spread at FF (42.6 against 41.8 ps) with the mean insertion at FF (216.8 against 213.7 ps), and setup at SS (+0.2 against +8.5 ps). All other tree targets are met after the trim.
+
+Setup by the capture clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch session on R08's 5_hold.odb with its extracted parasitics tried the fix that finding C5 names. The flag store's read registers are clocked through their own gate (``u_flags.u_read_gate``) and three buffers of their own, which were swapped for RVT (``clkbuf_0_u_flags.read_clk`` from SLVT, the two leaves from LVT). No wire moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After the three swaps
+   * - Worst setup at SS, whole block
+     - +0.2 ps (``u_flags.read_flags[1]``)
+     - +7.6 ps (elsewhere)
+   * - Setup of the eight read registers at SS
+     - +0.2 to +9.9 ps
+     - +11.7 to +21.3 ps
+   * - Worst hold at FF, whole block
+     - +8.0 ps
+     - +6.4 ps (``u_flags.read_flags[2]`` scan input)
+
+A later capture clock on that one group gives the setup back at a cost of 4.5 ps of hold on its scan links, but the block's worst setup then lies on other paths at +7.6 ps, still under +8.5. The swaps were not taken into the flow.
+
+Estimates against the routed tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of R08's 1,330 leaf groups of ``clk`` was timed at FF (late arrivals, mean over the group) three ways: with parasitics estimated from the placement, with parasitics estimated from a global route of 5_1_grt.odb (``global_route`` with the flow's layer settings, then ``estimate_parasitics -global_routing``), and with the extracted parasitics of the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Earliest group
+     - Latest group
+     - Span
+     - Routed less this, 1st to 99th percentile
+   * - Placement estimate
+     - 225.6 ps
+     - 245.2 ps
+     - 19.6 ps
+     - -14.7 to +17.6 ps (32.3 ps)
+   * - Global-route estimate
+     - 232.7 ps
+     - 274.8 ps
+     - 42.0 ps
+     - -25.8 to -6.9 ps (19.0 ps)
+   * - Extracted, routed
+     - 212.7 ps
+     - 258.9 ps
+     - 46.2 ps
+     -
+
+The global-route estimate sees the late subtrees that the placement estimate missed (``u_slice_0.drain_clk``: 239.3, 274.8 and 256.1 ps; ``u_flags.gen_group[9].bank_b_clk``: 239.8, 269.6 and 258.9 ps). Its error is mostly a common offset of about 18 ps, and what is left varies over 19 ps from group to group, against 32 ps for the placement estimate.
+
+Next tree
+---------
+
+R08 shows what the next tree must change. Balancing on placement estimates put every branch within the window and routing then moved whole gated subtrees by up to about 20 ps at FF, more than a routed flavour swap can take back. The next tree is balanced on the parasitics of a global route, which the table above shows to follow the routed tree: the balancing pass times the tree on those routes, so that a subtree's own wiring is in the figure it is balanced on, and the routed trim takes the rest. The phase of the pass that moves the target up to the latest branch is what lifted the mean at FF to release 1.1's, so the next tree corrects late subtrees at their root (the gate's own buffers and the trunk node above it) before padding the rest. Setup at SS needs the capture clock of the flag store's read registers later than the mean, as in release 1.1, and a look at the normalizers' paths, which follow at +4 to +11 ps.
