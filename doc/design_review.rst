@@ -155,7 +155,7 @@ The clock plan of :doc:`spec` was rewritten for release 1.2 and then read apart 
      - :doc:`integration` gives the routed insertion delays and boundary margins of the release that carries the new tree.
      - R08 tree report: routed means of 329.0, 255.6 and 216.8 ps. They are published with the release that carries a tree meeting its targets.
 
-Minor findings of the same reading: the target move cancels most of the SLVT trunk's gain at FF (early mean from 191.9 back to 205.0 ps at placement); the clock buffers grow from 1,867 to about 2,571; clock slew after the pass was not reported in T8; the plan did not name the port skew check; shift mode needs a sentence; and larger ``BUF`` and ``ICG`` sizes are not the same outline. The plan now covers the port skew, shift mode and the outlines, and R08's sign-off reports the slew, the power and the SLVT share.
+Minor findings of the same reading: the target move cancels most of the SLVT trunk's gain at FF (early mean from 191.9 back to 205.0 ps at placement); the clock buffers grow from 1,867 to about 2,571; clock slew after the pass was not reported in T8; the plan did not name the port skew check; shift mode needs a sentence; and larger ``BUF`` and ``ICG`` sizes are not the same outline. The plan now covers the port skew, shift mode and the outlines. R08's sign-off found the clock slew finding to be real: one register pin at 61.6 ps at TT against 60 ps, behind a ``BUFx2`` delay buffer of the pass (open in signoff/pending); the SLVT share came to 25.6% and the clock power to 7.62 mW against 6.19 mW.
 
 Planted faults
 --------------

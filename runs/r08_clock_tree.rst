@@ -240,6 +240,64 @@ The routed hold repair, in its fresh session, then read:
 
 Hold meets the +6 ps of release 1.1 at every corner, with 83 hold swaps (R07: 70) and no buffer. Two targets of release 1.2 are missed by this tree and stand in signoff/pending: the late spread at FF (42.6 against 41.8 ps) with the mean insertion at FF (216.8 against 213.7 ps), and setup at SS (+0.2 against +8.5 ps). All other tree targets are met after the trim.
 
+Sign-off of R08
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/rosefish_cre.toml -j 12`` on R08's final database and views (not the release bars, and without the project's own scripts beside it) ended::
+
+   SIGNOFF FAIL rosefish_cre (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels
+   fail slew/func/TT: 61.58 ps (at most 60), u_egress.u_normalize_1.lower_set[1969]$_DFF_P_/CLK; 1 of 13744 pins over
+
+The one pin over the clock slew limit is driven by an SLVT leaf buffer (``BUFx12f``, 15 loads) whose input comes from a ``BUFx2`` delay buffer of the balancing pass (finding C10 of the review had asked for the slew after the pass). Every other check passed, the figures of runs/signoff.csv among them (``record``, 17 of 17, within their tolerances). Sign-off's figures against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - R07
+     - R08
+   * - Setup at SS
+     - +8.5 ps
+     - +0.2 ps
+   * - Hold at SS / TT / FF, both modes
+     - +18.5 / +13.1 / +8.0 ps
+     - +11.2 / +12.5 / +7.0 ps
+   * - Mean ``clk`` arrival at SS / TT / FF
+     - 338.4 / 257.9 / 213.7 ps
+     - 329.0 / 255.6 / 216.8 ps
+   * - Clock skew (sign-off's figure)
+     - 80.7 ps
+     - 39.6 ps
+   * - Port registers from the mean arrival (limit 45 ps)
+     - 29.3 ps
+     - 15.6 ps
+   * - Clock slew at TT (limit 60 ps)
+     - 52.7 ps
+     - 61.6 ps
+   * - Cells as routed
+     - 79,036
+     - 78,701
+   * - Cell area, routed utilization of the L
+     - 11,530 um2, 55.92%
+     - 11,518 um2, 55.89%
+   * - Wire length
+     - 710,756 um
+     - 712,083 um
+   * - SLVT share of instances (limit 35%)
+     - 23.7%
+     - 25.6% (20,123 of 78,701)
+   * - Power on ``workload`` at SS (estimate), of it clock
+     - 72.57 mW, 6.19 mW
+     - 73.98 mW, 7.62 mW
+   * - Leakage at SS
+     - 3.43 mW
+     - 3.89 mW
+   * - Static IR drop, worst rail (estimate)
+     - 1.69%
+     - 1.72%
+
+The hold figures of sign-off lie under those of the flow's own fresh report at SS (+11.2 against +20.9 ps) and FF (+7.0 against +8.0 ps); sign-off extracts with its own via resistances, and that difference was not traced here. Hold stays above +6 ps at every corner. The clock power rose by 1.43 mW with the 704 delay buffers and the SLVT trunk, and the total by 1.42 mW.
+
 Setup by the capture clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
