@@ -32,26 +32,42 @@ proc clock_sink_pin {iterm} {
 # is the slow one and its earliest the fast one. A sink is timed by both,
 # each scaled to the slow corner's mean, so that a branch is corrected where
 # it stands out at either corner.
-proc pin_arrival {inst pin} {
+proc pin_arrival {inst pin {offset 0.0}} {
   set sta_pin [get_pins "[$inst getName]/$pin"]
   set late [get_property $sta_pin arrival_max_rise]
   set early [get_property $sta_pin arrival_min_rise]
   if {$::balance_scale eq ""} {
     return [list $late $early]
   }
-  return [expr {$::balance_weight * $late + (1.0 - $::balance_weight) * $early * $::balance_scale}]
+  return [expr {$::balance_weight * $late + (1.0 - $::balance_weight) * $early * $::balance_scale - $offset}]
 }
 
+# Useful skew: the sinks behind a net named here are aimed this much later
+# than the rest (metric, slow-corner ps), and every pass keeps them there.
+# The flag store's read registers (u_flags.read_clk) capture the read from
+# read_address, the block's worst setup path; release 1.1's tree clocked
+# them about 11 ps late, and a balanced tree would take that margin away.
+array set balance_offset {u_flags.read_clk 10.0}
+
+# Parasitics that the passes time the tree on: placement or global_routing.
+set balance_parasitics placement
+# Names of the delay buffers and their nets that a pass adds.
+set balance_prefix clock_delay
+set balance_index 0
+
 # Children and sink arrivals of every node below a net, depth first.
-proc clock_tree_walk {net parent} {
+proc clock_tree_walk {net parent {offset 0.0}} {
   upvar #0 balance_children children balance_sinks sinks balance_order order
+  if {[info exists ::balance_offset([$net getName])]} {
+    set offset [expr {$offset + $::balance_offset([$net getName])}]
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set inst [$iterm getInst]
     if {[clock_sink_pin $iterm]} {
-      lappend sinks($parent) [pin_arrival $inst [[$iterm getMTerm] getName]]
+      lappend sinks($parent) [pin_arrival $inst [[$iterm getMTerm] getName] $offset]
       continue
     }
     set input [clock_node_input $inst]
@@ -65,7 +81,7 @@ proc clock_tree_walk {net parent} {
     lappend order $name
     foreach out [$inst getITerms] {
       if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        clock_tree_walk [$out getNet] $name
+        clock_tree_walk [$out getNet] $name $offset
       }
     }
   }
@@ -143,8 +159,8 @@ proc clock_tree_delay {inst} {
   set input [$inst findITerm [clock_node_input $inst]]
   set net [$input getNet]
   set index [incr ::balance_index]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_delay_master] "clock_delay_$index"]
-  set delayed [odb::dbNet_create $block "clock_delay_net_$index"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_delay_master] "${::balance_prefix}_$index"]
+  set delayed [odb::dbNet_create $block "${::balance_prefix}_net_$index"]
   $delayed setSigType CLOCK
   $input disconnect
   [$buffer findITerm A] connect $net
@@ -259,7 +275,7 @@ proc balance_clock_tree {root_net target window step rounds {skip 0} {weight 0.5
   set ::balance_skip [expr {$skip > 0}]
   set ::balance_weight $weight
   set ::balance_index 0
-  estimate_parasitics -placement
+  estimate_parasitics -$::balance_parasitics
   set late_sum 0.0
   set early_sum 0.0
   set count 0
@@ -277,7 +293,7 @@ proc balance_clock_tree {root_net target window step rounds {skip 0} {weight 0.5
     set target [expr {$late_sum / $count + ($offset eq "" ? 0 : $offset)}]
   }
   for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics -$::balance_parasitics
     foreach name {balance_children balance_sinks balance_low balance_high balance_group_mean} {
       array unset ::$name
     }

@@ -79,8 +79,12 @@ proc data_path_insts {end} {
   return [lsort -unique $insts]
 }
 
+# Paths are swapped up to a margin of 10 ps, above release 1.1's +8.5 ps at
+# SS, since the routed clock trim and hold repair after this stage move
+# clock and data by a few ps.
+set setup_target 10.0
 for {set round 0} {$round < 8} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_target]
   if {[llength $ends] == 0} {
     break
   }

@@ -42,3 +42,21 @@ proc add_rvt_lef {} {
     read_lef $::platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
   }
 }
+
+# The same buffer or clock gate in the next faster or slower flavour, or
+# NULL.
+proc flavour_twin {inst direction} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^((?:BUF|ICG)\w+)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} {
+    return NULL
+  }
+  if {$direction eq "faster"} {
+    set twins {R L L SL}
+  } else {
+    set twins {SL L L R}
+  }
+  if {![dict exists $twins $flavour]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $twins $flavour]]
+}
