@@ -336,3 +336,23 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 78,701
      - 11,518 um2
      - :doc:`r08_clock_tree`
+   * - R09
+     - detailed route, extracted
+     - -30.2 ps
+     - -105.2 ps
+     - +2.3 ps
+     -
+     - 0
+     - 78,206
+     - 11,478 um2
+     - :doc:`r09_clock_tree`
+   * - R09
+     - threshold-swap repair, subtree trim, hold repair, final
+     - +10.7 ps
+     - 0
+     - +8.0 ps
+     -
+     - 0
+     - 78,206
+     - 11,478 um2
+     - :doc:`r09_clock_tree`

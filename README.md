@@ -32,7 +32,7 @@ This is **release 1.1** of `rosefish_cre`, signed off by run R07: `make release`
 
 SRAM timing rests on the kit's typical-only model with a 10% derate, so the timing figures are estimates in that respect. Power on the `workload` run is 72.6 mW at SS, also an estimate for the same reason. The first plan estimated 50,000 instances; the registers of the egress FIFO, the normalizer pipelines and the slices took the count to 70,078, and [doc/spec.rst](doc/spec.rst) now plans about 70,000.
 
-Release 1.2, a `clk` tree planned from the floorplan, is in progress and not released. Its plan is the Clock plan of [doc/spec.rst](doc/spec.rst): the tree builder's tree with an SLVT trunk, balanced branch by branch after the build, and a routed trim that swaps flavours of leaf drivers. Its first whole run, R08 ([runs/r08_clock_tree.rst](runs/r08_clock_tree.rst)), took the frozen RTL through routing, the routed repairs and the final database in a fresh clone. Against release 1.1 it narrowed the `clk` spread (mid arrivals) from 87.0, 80.8 and 77.8 ps to 39.6, 34.8 and 38.6 ps at SS, TT and FF, cut the hold buffers from 4,666 to 3,586 and kept hold at +11.2, +12.5 and +7.0 ps in sign-off. It misses targets of release 1.2, which stand in [signoff/pending](signoff/pending): the spread of late arrivals at FF (42.6 ps against 41.8) with the mean insertion delay at FF (216.8 ps against 213.7), setup at SS (+0.2 ps against release 1.1's +8.5), and clock slew at TT, where a sign-off run on R08 found one register pin at 61.6 ps against 60 ps (`SIGNOFF FAIL`, failed: clocks; every other check passed). The cause is in the run record: the tree was balanced on parasitics estimated from the placement, and routing moved whole gated subtrees by up to about 20 ps at FF. Until a tree meets every target, release 1.1 is the release, and its figures below stand.
+Release 1.2, a `clk` tree planned from the floorplan, is in progress and not released. Its plan is the Clock plan of [doc/spec.rst](doc/spec.rst). The first tree, R08 ([runs/r08_clock_tree.rst](runs/r08_clock_tree.rst)), missed the late spread and the mean insertion delay at FF, setup at SS and clock slew at TT. The second, R09 ([runs/r09_clock_tree.rst](runs/r09_clock_tree.rst)), keeps R08's tree and corrects whole subtrees after routing (flow/clock_trim.tcl). By the project's own tree report on its routed, extracted database it meets every `clk` spread target (mid 37.0, 30.2 and 34.9 ps at SS, TT and FF against R07's 87.0, 80.8 and 77.8) and the mean insertion delay (320.6, 250.0 and 213.1 ps against 338.4, 257.9 and 213.7), with setup +10.7 ps at SS, hold +11.8, +10.4 and +8.0 ps in the flow's report and 3,140 hold buffers against 4,666. Its `make release` has not been run, so its sign-off is open and the items in [signoff/pending](signoff/pending) stay listed until it is. Until a release run of the new tree ends `SIGNOFF PASS`, release 1.1 is the release, and its figures below stand.
 
 The boundary leaves the NIC top these margins (run R07, `func` mode). [doc/integration.rst](doc/integration.rst) gives every port group at SS, TT and FF.
 
