@@ -119,9 +119,13 @@ flow/tree_report.sh on 5_eco.odb (before the trim) and on 5_trim.odb (after it, 
 
 All figures are in ps unless marked. Every spread target is met after the trim, and the mean insertion delay meets release 1.1's at each corner, with only 0.6 ps of margin at FF. The flag store is the latest unit at FF (217.3 ps against 209.5 to 212.7 ps for the others), as the useful skew of C5 asks. Setup at SS is +10.7 ps in the flow's final report, against +8.5 ps for release 1.1. These figures rest on the typical-only SRAM model for the SRAM paths and are estimates there.
 
+The tree as routed, drawn by ``make tree-picture`` from R09's final database: the same 3,471 tree cells as R08 (1,868 buffers, 8 SRAM buffers, 778 dummy loads, 113 gates, 704 delay buffers), with the trim's swaps changing flavours only.
+
+.. image:: r09_tree.png
+   :width: 100%
+
 Not done in this run
 --------------------
 
 - ``make release`` was not run: the session ended first. Sign-off's figures of R09 are those of ``make record`` (runs/signoff.csv), where it completed; clock slew at TT, port skew, IR drop, power and the SLVT share are sign-off's figures and are not repeated here.
-- The tree picture of R09 was not drawn.
 - The cell count after the trim and the routed utilization of the L are those of the final stage summary above; power against R07 is in the record's comparison only.
