@@ -466,6 +466,8 @@ After the build a balancing pass (flow/clock_balance.tcl) times the tree with bo
 
 The target is first the mean arrival. After the rounds with skipped levels the target moves up to the latest branch left, less the window, and later rounds only add delay buffers or faster cells, which settles within twelve rounds.
 
+One group is aimed late on purpose. The flag store's read registers (the sinks behind ``u_flags.read_clk``) capture the read from ``read_address``, the block's worst setup path, and release 1.1's tree clocked them about 11 ps after the top-level registers. The pass aims them 10 ps of the metric later than the rest and keeps them there in every round, which is useful skew for that path (design review C5).
+
 Expected figures
 ~~~~~~~~~~~~~~~~
 
@@ -475,21 +477,25 @@ The mean insertion delay is set by the target of the last rounds. T8 gave 341.1,
 
 The balancing metric averages the slow and the fast corner, so the window bounds their mean only. A group on target at SS can lie up to about 11 ps off at FF, because a ``BUFx2`` scales by 2.25 from FF to SS and the tree by about 1.55. The spread is therefore judged at each corner by the tree report (flow/tree_report.sh), and not by the balancing lines.
 
-Run R08 built this tree and found the derivation short. Routing moved whole gated subtrees, not single leaves, by up to about 20 ps at FF against the placement estimate, so the routed spread before the trim was 49.5, 42.3 and 43.2 ps, and 39.6, 34.8 and 38.6 ps after it, with the mean at FF 216.8 ps. A global-route estimate follows the routed tree far better (runs/r08_clock_tree.rst), and the next tree is balanced on it.
+Run R08 built this tree and found the derivation short. Routing moved whole gated subtrees, not single leaves, by up to about 20 ps at FF against the placement estimate, so the routed spread before the trim was 49.5, 42.3 and 43.2 ps, and 39.6, 34.8 and 38.6 ps after it, with the mean at FF 216.8 ps. A global-route estimate follows the routed tree far better (runs/r08_clock_tree.rst). Settling the tree on global-route parasitics was tried three ways in run R09 and did not converge (runs/r09_clock_tree.rst), so the tree of release 1.2 keeps its balancing on the placement estimate and takes the routed change out with the routed trim below.
 
 Timing around the tree
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - Hold between two leaf groups. A register behind a clock gate and an ungated neighbour share no tree cell, so the full difference between late and early arrival (about 31 ps at FF with the derates) counts against a scan link between them. Such links need hold delay in any tree, and balancing lowers the worst late capture less early launch (113.6 ps in release 1.1, 48.8 ps in T8, both at placement). The flow's hold repair adds that delay before routing, and the routed hold stage finishes it.
 - Shift mode. Hold does not depend on the period, and the shift constraints keep the uncertainty and derates, so the scan links hold in ``shift`` as in ``func``. The tree needs nothing of its own for ``shift``.
-- Setup. Balancing removes skew that helped some paths. The worst setup path of release 1.1 (``read_address`` into the flag store's read registers, +8.5 ps at SS) captured in ``u_flags``, 11.5 ps later than the top-level registers at placement. In T8 ``u_flags`` is 2.8 ps earlier, so that path loses about 14 ps before repair.
+- Setup. Balancing removes skew that helped some paths. The worst setup path of release 1.1 (``read_address`` into the flag store's read registers, +8.5 ps at SS) captured in ``u_flags``, 11.5 ps later than the top-level registers at placement. In T8 ``u_flags`` is 2.8 ps earlier, so that path loses about 14 ps before repair. Run R08 confirmed it (+0.2 ps at SS after the routed repair), and the tree now aims the read registers 10 ps late (see Latency balancing); R09 ends at +10.7 ps.
 - SRAMs. Each SRAM leaf is balanced to the target like any group. A late SRAM clock reduces hold on its write inputs (50 ps of input hold in the typical view), and an early one reduces hold on the read registers, which have about 150 ps. The flow's hold repair covers the write inputs.
 - Port registers. Sign-off holds every port register within 45 ps of the mean arrival. In T8 every register lies within 18.2 ps of the mean at SS and 10.4 ps at FF.
 
 Routed trim
 ~~~~~~~~~~~
 
-After routing and extraction, a trim stage (flow/clock_trim.tcl) times the tree on the extracted parasitics and swaps the driver of every leaf group that lies more than 6 ps off the mean for another flavour of the same outline and pins: faster when late (RVT to LVT, LVT to SLVT), slower when early (SLVT to LVT, LVT to RVT). No wire moves, so nothing is routed again.
+After routing and extraction, a trim stage (flow/clock_trim.tcl) times the tree on the extracted parasitics at SS and FF and corrects whole subtrees, because routing moves a gated subtree as a whole (run R08). It walks from the root and, at the highest node whose whole subtree lies outside a window of ±6 ps around the target, swaps the subtree's root cell, a tree buffer or a clock gate, for another flavour of the same outline and pins: faster when late (RVT to LVT, LVT to SLVT), slower when early (SLVT to LVT, LVT to RVT). Rounds go on down the tree, at most six. Each corner is judged alone: a subtree counts as late when it is late at one corner and not early at the other, and early the other way round, so a swap never corrects one corner by spoiling the other. The target lies 10 ps of the metric (about 6 ps at FF) under the mean arrival, so the trim lowers the mean insertion delay as well. A faster clock takes setup from the paths into a group and a slower one from the paths out of it, so a swap is made only where the paths on that side keep 15 ps of setup slack. No wire moves, so nothing is routed again.
+
+The routed setup repair (flow/eco.tcl) runs before the trim, on the same extracted parasitics, and swaps the data-path cells of every path under a margin of 10 ps at SS to their SLVT flavour (undoing a swap that makes a hold path fail), so that the trim and the hold stage that follow start with room.
+
+In run R09 the trim made 812 swaps and narrowed the routed spread (mid arrivals) from 54.7, 45.2 and 46.0 ps to 37.0, 30.2 and 34.9 ps at SS, TT and FF, with mean arrivals of 320.6, 250.0 and 213.1 ps (runs/r09_clock_tree.rst).
 
 Power and IR drop
 -----------------
