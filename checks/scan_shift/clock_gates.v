@@ -1,4 +1,6 @@
-// Clock gates of every other size, each behaving as ICGx1_ASAP7_75t_L.
+// Clock gates of every other size and flavour, each behaving as
+// ICGx1_ASAP7_75t_L. The RVT flavours come from the routed clock trim,
+// which slows an early gated subtree by swapping its gate.
 `define CLOCK_GATE(name) \
   module name (input ENA, input SE, input CLK, output GCLK); \
     ICGx1_ASAP7_75t_L u_gate (.ENA(ENA), .SE(SE), .CLK(CLK), .GCLK(GCLK)); \
@@ -23,5 +25,15 @@
 `CLOCK_GATE(ICGx6p67DC_ASAP7_75t_SL)
 `CLOCK_GATE(ICGx8DC_ASAP7_75t_L)
 `CLOCK_GATE(ICGx8DC_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx1_ASAP7_75t_R)
+`CLOCK_GATE(ICGx2_ASAP7_75t_R)
+`CLOCK_GATE(ICGx2p67DC_ASAP7_75t_R)
+`CLOCK_GATE(ICGx3_ASAP7_75t_R)
+`CLOCK_GATE(ICGx4_ASAP7_75t_R)
+`CLOCK_GATE(ICGx4DC_ASAP7_75t_R)
+`CLOCK_GATE(ICGx5_ASAP7_75t_R)
+`CLOCK_GATE(ICGx5p33DC_ASAP7_75t_R)
+`CLOCK_GATE(ICGx6p67DC_ASAP7_75t_R)
+`CLOCK_GATE(ICGx8DC_ASAP7_75t_R)
 
 `undef CLOCK_GATE

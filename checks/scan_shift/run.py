@@ -61,7 +61,7 @@ def read_cells(path):
 
 
 def cell_models(out_dir, cells):
-    # RVT cells come only from the routed hold repair.
+    # RVT cells come from the routed hold repair and the routed clock trim.
     libraries = sorted(glob.glob(LIBERTY.format(vt="LVT")) + glob.glob(LIBERTY.format(vt="SLVT"))
                        + glob.glob(LIBERTY.format(vt="RVT")))
     if len(libraries) < 10:
