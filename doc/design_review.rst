@@ -123,12 +123,12 @@ The clock plan of :doc:`spec` was rewritten for release 1.2 and then read apart 
      - A scan link from a gated group to a neighbouring ungated leaf at FF (``u_ingress.u_convert_0.fraction[21]`` to ``u_ingress.entries[69]``) shares no tree cell, so the 30.7 ps between late and early arrival counts in full. With clock-to-output of 28 ps, scan-input hold of 6.5 ps and 8 ps of uncertainty, the bare link misses hold by 17 ps at equal arrivals and by 36 ps at T8's spread. R07 has 126 such links and 294 more between gates that share at most four tree cells.
      - serious
      - Balancing lowers the worst late capture less early launch from 113.6 to 48.8 ps (placement), which cuts the delay each link needs. The rest is hold delay, added by the flow's hold repair before routing and finished by the routed hold stage. Hanging each gate on the register tree beside its group, so that neighbours share the trunk, is a change of structure left open for a later tree.
-     - R08: hold +8.0 ps at FF after the routed hold stage (83 swaps), with 3,586 hold buffers against R07's 4,666.
+     - R08: hold +8.0 ps at FF after the routed hold stage (83 swaps), with 3,586 hold buffers against R07's 4,666. R09: hold +11.8, +10.4 and +8.0 ps at SS, TT and FF in the flow's routed hold report, with 3,140 hold buffers.
    * - C2
      - The plan's first derivation of the spread gave 46 ps at SS against its own target of 43.5 ps, and took the routed change of release 1.1 from the wrong tables. With T8's measured spreads and the full per-sink change of routing, SS comes to about 53 ps.
      - serious
      - The derivation now starts from T8's measured spreads and release 1.1's measured change, names SS as the corner at risk, and a routed trim stage of flavour swaps stands ready.
-     - R08 routed tree report: the routed spread came to 49.5, 42.3 and 43.2 ps before the trim, wider than derived, because routing moved whole gated subtrees, and 39.6, 34.8 and 38.6 ps (mid) after it. The late spread at FF (42.6 ps against 41.8) stays open in signoff/pending.
+     - R08 routed tree report: the routed spread came to 49.5, 42.3 and 43.2 ps before the trim, wider than derived, because routing moved whole gated subtrees, and 39.6, 34.8 and 38.6 ps (mid) after it. The late spread at FF (42.6 ps against 41.8) missed its target. R09 trims whole subtrees at their root cell, each corner judged alone: 54.7, 45.2 and 46.0 ps before the trim and 37.0, 30.2 and 34.9 ps (mid) after it, late 42.3, 31.9 and 38.1 ps, every target met.
    * - C3
      - The balancing metric averages slow late and scaled fast early arrivals, so a group on target in the metric can lie 11.4 ps off at FF, and two groups 22.9 ps apart.
      - serious
@@ -142,8 +142,8 @@ The clock plan of :doc:`spec` was rewritten for release 1.2 and then read apart 
    * - C5
      - The worst setup path of release 1.1 (``read_address`` into ``u_flags.read_flags``, +8.5 ps at SS) captured 11.5 ps later than the top-level registers. In T8 that skew is gone, so the path comes to about -6 ps before repair.
      - serious
-     - Setup repair after the tree and at global route, as in every release. If the routed setup at SS falls under +8.5 ps, the path and its skew are listed.
-     - R08: setup at SS +10.1 ps after the tree, +5.1 ps at global route and +0.2 ps after the routed repair, on the flag store's read registers as predicted. Open in signoff/pending.
+     - Setup repair after the tree and at global route, as in every release. After R08 the balancing pass aims the flag store's read registers (``u_flags.read_clk``) 10 ps late, the useful skew that release 1.1's tree gave them by chance, and the routed setup repair swaps to a margin of 10 ps.
+     - R08: setup at SS +10.1 ps after the tree, +5.1 ps at global route and +0.2 ps after the routed repair, on the flag store's read registers as predicted. R09: +10.4 ps after the tree, +5.0 ps at global route, -30.2 ps routed, +10.9 ps after the routed repair and +10.7 ps in the final report; the flag store is the latest unit at FF (217.3 ps against 209.5 to 212.7 ps).
    * - C6
      - The SRAM leaf shares no tree cell with its slice's read registers, and in trial T3 it trailed them by 3.6 to 25.6 ps. A late SRAM clock eats into the 50 ps input hold of the write path from the ``sum`` registers. The plan gave no direction for the SRAM's residual skew.
      - serious
@@ -153,7 +153,7 @@ The clock plan of :doc:`spec` was rewritten for release 1.2 and then read apart 
      - The new tree moves the mean insertion delay (T8 less release 1.1's routed change: about 324, 252 and 214 ps against 338, 258 and 214 ps), so a NIC top balanced to release 1.1's figures would be 14 ps off at SS, and the boundary margins move.
      - serious
      - :doc:`integration` gives the routed insertion delays and boundary margins of the release that carries the new tree.
-     - R08 tree report: routed means of 329.0, 255.6 and 216.8 ps. They are published with the release that carries a tree meeting its targets.
+     - R08 tree report: routed means of 329.0, 255.6 and 216.8 ps. R09: 320.6, 250.0 and 213.1 ps, under release 1.1's at each corner; :doc:`integration` gives them with the release that carries the tree.
 
 Minor findings of the same reading: the target move cancels most of the SLVT trunk's gain at FF (early mean from 191.9 back to 205.0 ps at placement); the clock buffers grow from 1,867 to about 2,571; clock slew after the pass was not reported in T8; the plan did not name the port skew check; shift mode needs a sentence; and larger ``BUF`` and ``ICG`` sizes are not the same outline. The plan now covers the port skew, shift mode and the outlines. R08's sign-off found the clock slew finding to be real: one register pin at 61.6 ps at TT against 60 ps, behind a ``BUFx2`` delay buffer of the pass (open in signoff/pending); the SLVT share came to 25.6% and the clock power to 7.62 mW against 6.19 mW.
 
