@@ -108,7 +108,7 @@ A second reading of the fixed plan found five more cases. Nothing was run for it
 Clock plan of release 1.2
 -------------------------
 
-The clock plan of :doc:`spec` was rewritten for release 1.2 and then read apart from its writing, with the requirements, the specification, the floorplan and the measured trees of release 1.1 and trial T8. Concrete cases were worked through the new tree by hand. The serious findings, with the figures computed for them, are below. Run R08 is the first whole run of the new tree, routed, trimmed and judged against the targets of release 1.2.
+The clock plan of :doc:`spec` was rewritten for release 1.2 and then read apart from its writing, with the requirements, the specification, the floorplan and the measured trees of release 1.1 and trial T8. Concrete cases were worked through the new tree by hand. The serious findings, with the figures computed for them, are below. Run R08 is the first whole run of the new tree, routed, trimmed and judged against the targets of release 1.2. Run R09 is the second, with the subtree trim, and R10 is its release run from an empty build, which reproduced R09's stage figures and tree report figure for figure; sign-off's hold in R10 is +9.2, +10.4 and +8.0 ps at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +155,7 @@ The clock plan of :doc:`spec` was rewritten for release 1.2 and then read apart 
      - :doc:`integration` gives the routed insertion delays and boundary margins of the release that carries the new tree.
      - R08 tree report: routed means of 329.0, 255.6 and 216.8 ps. R09: 320.6, 250.0 and 213.1 ps, under release 1.1's at each corner; :doc:`integration` gives them with the release that carries the tree.
 
-Minor findings of the same reading: the target move cancels most of the SLVT trunk's gain at FF (early mean from 191.9 back to 205.0 ps at placement); the clock buffers grow from 1,867 to about 2,571; clock slew after the pass was not reported in T8; the plan did not name the port skew check; shift mode needs a sentence; and larger ``BUF`` and ``ICG`` sizes are not the same outline. The plan now covers the port skew, shift mode and the outlines. R08's sign-off found the clock slew finding to be real: one register pin at 61.6 ps at TT against 60 ps, behind a ``BUFx2`` delay buffer of the pass (open in signoff/pending); the SLVT share came to 25.6% and the clock power to 7.62 mW against 6.19 mW.
+Minor findings of the same reading: the target move cancels most of the SLVT trunk's gain at FF (early mean from 191.9 back to 205.0 ps at placement); the clock buffers grow from 1,867 to about 2,571; clock slew after the pass was not reported in T8; the plan did not name the port skew check; shift mode needs a sentence; and larger ``BUF`` and ``ICG`` sizes are not the same outline. The plan now covers the port skew, shift mode and the outlines. R08's sign-off found the clock slew finding to be real: one register pin at 61.6 ps at TT against 60 ps, behind a ``BUFx2`` delay buffer of the pass (listed as open until R09, whose worst clock slew at TT is 53.9 ps in the release run R10); the SLVT share came to 25.6% and the clock power to 7.62 mW against 6.19 mW.
 
 Planted faults
 --------------

@@ -223,7 +223,7 @@ Views
      - the chain order, flop by flop
      - ``shift``
 
-The corners are those of the kit's libraries. RVT cells come only from the routed hold repair, which slows cells on short paths (51 in run R07). The kit ships two copies of the fast RVT ``SIMPLE`` library (``_211120`` and ``_250407``) with the same content, and the flow reads the first. The SRAM has one typical view, which serves every corner with the derate given under `Estimates and what was not checked`_.
+The corners are those of the kit's libraries. RVT cells come from the routed hold repair, which slows cells on short paths, and from the routed clock trim, which slows early clock subtrees (223 RVT instances in run R10). The kit ships two copies of the fast RVT ``SIMPLE`` library (``_211120`` and ``_250407``) with the same content, and the flow reads the first. The SRAM has one typical view, which serves every corner with the derate given under `Estimates and what was not checked`_.
 
 .. list-table::
    :header-rows: 1
@@ -245,37 +245,45 @@ The corners are those of the kit's libraries. RVT cells come only from the route
      - 0 C
      - ``asap7sc7p5t_*_LVT_FF``, ``_SLVT_FF`` and ``_RVT_FF``
 
-The timing models are written with the ports undriven, so that the top counts its own drivers. A model written with the clock port driven would count that driver into every arc. The written SDC files keep the port budgets counted from the mean clock arrival, so each names, as ``-reference_pin``, the clock pin of the register whose arrival is nearest the mean over all registers. That register differs from corner to corner, so each mode's SDC is written in each corner's session and names its corner in the file name and in its first line. In run R07 the reference for ``clk`` is ``u_slice_3.read_data[97]$_DFF_P_/CLK`` at SS, ``u_egress.entries[2109]$_DFF_P_/CLK`` at TT and ``u_flags.gen_group[18].gen_word[0].flags_b[6]$_DFFE_PP_/CLK`` at FF; for ``ring_clk`` it is ``u_ring_node.gen_working[1].range_value[8]$_DFF_P_/CLK``, ``u_ring_node.gen_working[1].range_value[5]$_DFF_P_/CLK`` and ``u_ring_node.gen_working[3].range_value[4]$_DFF_P_/CLK``. Flat timing of the final netlist at a corner reads that corner's file; release 1.0 wrote both files at SS only, which put the reference up to 7.1 ps off the mean at FF. They serve flat timing of the final netlist. With the timing models the NIC top writes its own constraints at the block's ports, with the budgets of `Ports and budgets`_.
+The timing models are written with the ports undriven, so that the top counts its own drivers. A model written with the clock port driven would count that driver into every arc. The written SDC files keep the port budgets counted from the mean clock arrival, so each names, as ``-reference_pin``, the clock pin of the register whose arrival is nearest the mean over all registers. That register differs from corner to corner, so each mode's SDC is written in each corner's session and names its corner in the file name and in its first line. In run R10 the reference for ``clk`` is ``u_ingress.gen_window[4].entry[6]$_DFF_P_/CLK`` at SS, ``u_egress.u_normalize_1.shift_step[3]$_DFF_P_/CLK`` at TT and ``u_egress.u_normalize_1.stage3_significand[28]$_DFF_P_/CLK`` at FF; for ``ring_clk`` it is ``u_ring_node.gen_working[1].range_value[10]$_DFF_P_/CLK``, ``u_ring_node.gen_working[1].range_value[8]$_DFF_P_/CLK`` and ``u_ring_node.gen_working[3].range_value[2]$_DFF_P_/CLK``. Flat timing of the final netlist at a corner reads that corner's file; release 1.0 wrote both files at SS only, which put the reference up to 7.1 ps off the mean at FF. They serve flat timing of the final netlist. With the timing models the NIC top writes its own constraints at the block's ports, with the budgets of `Ports and budgets`_.
 
 The SRAMs have no layout in the kit. The GDS holds each as an empty cell of its name, and the NIC top merges the SRAM layout. Sign-off's DRC and LVS took them as black boxes, checking their pins and the block's metal against their abstracts.
 
-The project's view check (``make check-views``) reads the views back as the NIC top would. It reads the abstract with a copy of the kit's technology LEF that defines the OVERLAP layer, and checks the macro's class, size, L outline and pins. It reads each timing model and compares its pins with the abstract's. It then times the final netlist with the SPEF and each of the six SDC files at its own corner, one session each. Each file's first line must name its mode and corner. With the ``func`` files the worst setup slack must equal that of the corner's boundary report within 0.5 ps. With the ``shift`` files every scan input of the 13,744 scan flops must have a setup and a hold check, and the check counts those without one. In both modes the worst setup and hold slack must not be negative. ``make check-views-fault`` shows the check failing on an abstract with a pin removed, on constraints with a changed input budget, on release 1.0's ``shift`` constraints (2,685 of 13,744 scan stages timed on the R07 views) and on ``shift`` constraints without the ring gates' exception of `Scan`_.
+The project's view check (``make check-views``) reads the views back as the NIC top would. It reads the abstract with a copy of the kit's technology LEF that defines the OVERLAP layer, and checks the macro's class, size, L outline and pins. It reads each timing model and compares its pins with the abstract's. It then times the final netlist with the SPEF and each of the six SDC files at its own corner, one session each. Each file's first line must name its mode and corner. With the ``func`` files the worst setup slack must equal that of the corner's boundary report within 0.5 ps. With the ``shift`` files every scan input of the 13,744 scan flops must have a setup and a hold check, and the check counts those without one. In both modes the worst setup and hold slack must not be negative. ``make check-views-fault`` shows the check failing on an abstract with a pin removed, on constraints with a changed input budget, on release 1.0's ``shift`` constraints (2,685 of 13,744 scan stages timed on the R07 and R10 views) and on ``shift`` constraints without the ring gates' exception of `Scan`_.
 
 Clock and reset
 ~~~~~~~~~~~~~~~
 
-The requirements are those of `Clocks and resets`_. The NIC top balances its clock tree against the block's own insertion delay. The table gives the mean clock arrival over the block's registers (runs R06 and R07, unchanged by the hold repair), against which the port budgets are counted. Sign-off holds every port register within 45 ps of it, and the worst lies 29.3 ps away (``clk``, SS).
+The requirements are those of `Clocks and resets`_. The NIC top balances its clock tree against the block's own insertion delay. The table gives the mean clock arrival over the block's registers in release 1.2 (run R10, on the final database with its extraction, mid arrivals with the 5% derates, from the project's tree report and equal to sign-off's ``clock_arrival`` figures), against which the port budgets are counted. Release 1.2's tree moved them from release 1.1's (run R07: 338, 258 and 214 ps for ``clk``), so a top balanced to release 1.1 must move its own tree by the difference. Sign-off holds every port register within 45 ps of the mean, and the worst lies 21.6 ps away (``clk``, SS).
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Clock and sinks
      - SS
      - TT
      - FF
-   * - ``clk``
-     - 338 ps
-     - 258 ps
-     - 214 ps
-   * - ``ring_clk``
-     - 172 ps
-     - 127 ps
-     - 102 ps
+   * - ``clk``, 13,276 registers, mean
+     - 320.6 ps
+     - 250.0 ps
+     - 213.1 ps
+   * - ``clk``, registers, earliest to latest
+     - 305.2 to 342.2 ps
+     - 240.6 to 270.8 ps
+     - 200.4 to 235.3 ps
+   * - ``clk``, eight SRAM clock pins, mean
+     - 319.3 ps
+     - 247.6 ps
+     - 209.5 ps
+   * - ``ring_clk``, 468 registers, mean
+     - 171.7 ps
+     - 127.1 ps
+     - 101.9 ps
 
 Boundary margins
 ~~~~~~~~~~~~~~~~
 
-The table gives the worst slack of each port group in ``func`` mode, with the budgets of `Ports and budgets`_ and the port environment stated there (run R07, views stage, one corner loaded at a time). The whole block's worst paths are listed for comparison. They are the same paths and figures that sign-off reported.
+The table gives the worst slack of each port group in ``func`` mode, with the budgets of `Ports and budgets`_ and the port environment stated there (run R10, views stage, one corner loaded at a time). The whole block's worst paths are listed for comparison; their slacks equal sign-off's figures of the release run at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -289,73 +297,75 @@ The table gives the worst slack of each port group in ``func`` mode, with the bu
      - Hold TT
      - Hold FF
    * - ``s_axis_*`` inputs
-     - 46.0 ps
-     - 173.7 ps
-     - 246.6 ps
-     - 49.2 ps
-     - 29.2 ps
-     - 19.8 ps
+     - 35.0 ps
+     - 167.7 ps
+     - 245.3 ps
+     - 38.5 ps
+     - 21.6 ps
+     - 9.2 ps
    * - ``s_axis_tready``
-     - 285.7 ps
-     - 352.7 ps
-     - 388.4 ps
-     - 118.4 ps
-     - 78.2 ps
-     - 53.9 ps
+     - 295.9 ps
+     - 356.0 ps
+     - 389.2 ps
+     - 129.5 ps
+     - 86.6 ps
+     - 63.3 ps
    * - ``m_axis_*`` outputs
-     - 103.8 ps
+     - 109.0 ps
      - 205.6 ps
-     - 259.3 ps
-     - 79.8 ps
-     - 53.6 ps
-     - 36.6 ps
+     - 258.3 ps
+     - 99.9 ps
+     - 65.8 ps
+     - 46.6 ps
    * - ``m_axis_tready``
-     - 63.5 ps
-     - 188.2 ps
-     - 254.3 ps
-     - 51.9 ps
-     - 33.5 ps
-     - 26.0 ps
+     - 38.6 ps
+     - 177.9 ps
+     - 254.2 ps
+     - 34.2 ps
+     - 20.5 ps
+     - 11.6 ps
    * - ``ring_in_*``
      - 4,795.8 ps
-     - 4,991.9 ps
-     - 5,095.3 ps
-     - 31.4 ps
-     - 19.9 ps
-     - 11.0 ps
+     - 4,990.3 ps
+     - 5,093.9 ps
+     - 30.7 ps
+     - 19.3 ps
+     - 10.3 ps
    * - ``ring_out_*``
-     - 5,325.5 ps
-     - 5,368.9 ps
-     - 5,393.8 ps
-     - 100.7 ps
-     - 68.9 ps
-     - 50.8 ps
+     - 5,327.6 ps
+     - 5,370.2 ps
+     - 5,394.6 ps
+     - 101.3 ps
+     - 69.4 ps
+     - 51.2 ps
    * - ``rst_n``, ``ring_rst_n``
-     - 855.2 ps
-     - 870.6 ps
-     - 878.5 ps
+     - 854.7 ps
+     - 870.3 ps
+     - 878.2 ps
      - no check
      - no check
      - no check
    * - whole block
-     - 8.5 ps
-     - 173.7 ps
-     - 246.6 ps
-     - 18.5 ps
-     - 13.1 ps
+     - 10.7 ps
+     - 167.7 ps
+     - 245.3 ps
+     - 9.2 ps
+     - 10.4 ps
      - 8.0 ps
 
-- The worst setup path is internal, ``read_address[0]`` to ``u_flags.read_flags[5]`` at SS (+8.5 ps).
-- The worst hold path is internal, ``u_egress.u_normalize_1.lower_set[1783]`` to ``u_egress.u_normalize_1.shift_step[22]`` at FF (+8.0 ps). At SS and TT it is the scan link from ``u_slice_1.history_1[39]`` to ``u_slice_1.sum[43]`` (+18.5 and +13.1 ps).
-- At the AXI inputs, the worst setup is ``s_axis_tuser[17]`` into ``u_ingress.entries[5]`` at SS (+46.0 ps), so the NIC top may take up to 46 ps more than its 360 ps budget there, and no more. The worst AXI input hold is ``s_axis_tdata[15]`` into ``u_ingress.entries[65]`` at FF (+19.8 ps), and the worst input hold of the block is ``ring_in_data[40]`` into ``ring_out_data[41]`` at FF (+11.0 ps).
-- At the outputs, the worst setup is ``m_axis_tvalid`` at SS (+103.8 ps), from the core reset synchronizer, and the worst hold is ``m_axis_tdata[39]`` at FF (+36.6 ps).
+- The worst setup path is internal, ``read_address[0]`` to ``u_flags.read_flags[3]`` at SS (+10.7 ps).
+- The worst hold path is internal, the scan link from ``u_egress.entries[1999]`` to ``u_egress.entries[2000]`` at FF (+8.0 ps). At SS it is ``scan_in[5]`` into ``u_egress.u_normalize_1.lower_set[1790]`` (+9.2 ps), and at TT the scan link from ``u_egress.entries[2426]`` to ``u_egress.entries[300]`` (+10.4 ps).
+- At the AXI inputs, the worst setup is ``s_axis_tuser[16]`` into ``u_ingress.entries[5]`` at SS (+35.0 ps), so the NIC top may take up to 35 ps more than its 360 ps budget there, and no more (46 ps in release 1.1). The worst AXI input hold is ``s_axis_tdata[114]`` into ``u_ingress.entries[342]`` at FF (+9.2 ps, 19.8 ps in release 1.1), and the worst input hold of the block is that one; ``ring_in_data[14]`` into ``ring_out_data[14]`` follows at +10.3 ps.
+- ``m_axis_tready`` keeps +38.6 ps of setup at SS beyond its budget (63.5 ps in release 1.1) and +11.6 ps of hold at FF.
+- At the outputs, the worst setup is ``m_axis_tvalid`` at SS (+109.0 ps), from the core reset synchronizer, and the worst hold is ``m_axis_tdata[39]`` at FF (+46.6 ps).
+- The port margins moved with the tree, because each port register now lies at another distance from the mean arrival against which the budgets are counted; the move was not traced port by port. Every margin stays positive at every corner.
 
-The margins hold for the stated driver and load only. Flat timing of a block inside its top has read hold 4 to 6 ps worse than the block alone (sign-off's closing notes), so release 1.1 keeps at least +6 ps of hold inside the block at every corner in both modes: +18.5, +13.1 and +8.0 ps at SS, TT and FF in run R07. No flat timing of the block inside the NIC top was run here, so that allowance is the notes' figure, not a measurement of this top.
+The margins hold for the stated driver and load only. Flat timing of a block inside its top has read hold 4 to 6 ps worse than the block alone (sign-off's closing notes), so the block keeps at least +6 ps of hold inside it at every corner in both modes: +9.2, +10.4 and +8.0 ps at SS, TT and FF in run R10 (release 1.2), +18.5, +13.1 and +8.0 ps in run R07 (release 1.1). No flat timing of the block inside the NIC top was run here, so that allowance is the notes' figure, not a measurement of this top.
 
 IR drop
 ~~~~~~~
 
-Runs R06 and R07 read 1.53% on VDD and 1.69% on VSS against the block's limit of 2%, from the feed points of `Power and IR drop`_ held at the supply (estimates, because each SRAM is taken at the assumed 3 mW). The drop in the chip's own M8 and M9 grid adds to this at the NIC top, so the top's grid budget must leave room for up to 2% inside the block.
+Run R10 read 1.60% on VDD and 1.79% on VSS against the block's limit of 2% (runs R06 and R07: 1.53% and 1.69%), from the feed points of `Power and IR drop`_ held at the supply (estimates, because each SRAM is taken at the assumed 3 mW). The drop in the chip's own M8 and M9 grid adds to this at the NIC top, so the top's grid budget must leave room for up to 2% inside the block.
 
 Scan
 ~~~~
@@ -390,7 +400,7 @@ Scan is inserted by the flow. Every flip-flop is swapped for its scan twin after
 
 - Capture is not constrained by a mode of its own. At the 10 ns test clock the ``func`` paths inside each clock domain have more than 9 ns of margin, but the paths between ``clk`` and ``ring_clk`` are timed only as bounded crossings. Patterns must therefore pulse the two clocks in separate capture cycles, or mask the flops that receive a crossing.
 - ``rst_n`` and ``ring_rst_n`` feed only the first flop of their synchronizers, which are scan flops on the chains. During shift their value does not matter, and in capture they are ordinary inputs.
-- The ``shift`` SDC holds the ``SE`` pin of each of the 13,744 scan flops at 1, not the ``scan_en`` port. Held at the port, the constant also reached the 130 clock gates' ``SE`` pins, and OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at 1, so in release 1.0 the written ``shift`` SDC left the registers behind the gates without a clock: read on the final netlist, it timed 2,691 of the 13,744 scan stages (2,685 on the R07 views). The ``shift`` SDC of release 1.1 times all 13,744 scan stages at SS, TT and FF (run R07, view check), with worst ``shift`` hold of +18.5, +13.1 and +8.0 ps.
+- The ``shift`` SDC holds the ``SE`` pin of each of the 13,744 scan flops at 1, not the ``scan_en`` port. Held at the port, the constant also reached the 130 clock gates' ``SE`` pins, and OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at 1, so in release 1.0 the written ``shift`` SDC left the registers behind the gates without a clock: read on the final netlist, it timed 2,691 of the 13,744 scan stages (2,685 on the R07 views). The ``shift`` SDC of release 1.1 times all 13,744 scan stages at SS, TT and FF (run R07, view check), with worst ``shift`` hold of +18.5, +13.1 and +8.0 ps; release 1.2's does too (run R10), with +9.2, +10.4 and +8.0 ps.
 - The clock gates keep ``scan_en`` as a free input, as the tester drives it. The 112 gates of ``clk`` time it as data against its 4 ns port budget, setup and hold. The 18 gates of the ring node would see it as a crossing from ``clk`` that starts 4 ns into the period, against the crossings' bound of 909 ps, although ``scan_en`` stays high through the shift and changes only with both clocks stopped. Their check of ``SE`` against ``CLK`` is therefore disabled in ``shift`` mode (``set_disable_timing``), with the reason in the SDC. The NIC top's own ``shift`` constraints need the same treatment or the case analysis on the flop pins.
 - Sign-off's ``shift`` mode was not short of stages in release 1.0. Its own reports of the R06 database (``timing/shift/CORNER/sta.tsv`` of the ``make signoff`` run in R06's second clone) list setup and hold slack at all 13,744 scan inputs, 13,543 data inputs and 130 clock-gate enables at each corner, the same endpoints as in ``func`` mode, because sign-off times registers behind such gates itself. The gap was in the written SDC that the NIC top reads with OpenSTA.
 - The SRAMs are not on the chains and have no built-in self-test. Nothing here tests them, so a memory test must be planned at the NIC top.
@@ -401,7 +411,7 @@ Estimates and what was not checked
 - The SRAM has a typical timing view only. Sign-off times it at every corner from that view with a 10% derate, so every path through an SRAM, and the boundary margins that involve one, are estimates.
 - The IR analysis takes each SRAM at an assumed 3 mW at full rate, so the IR figures are estimates.
 - The power figure (72.6 mW on the ``workload`` run) uses the typical SRAM view and is an estimate.
-- Sign-off's DRC deck runs on the windows that sign-off samples (107 of 532 in R05, R06 and R07). The other windows were not checked.
+- Sign-off's DRC deck runs on the windows that sign-off samples (107 of 532 in R05 to R07 and R10). The other windows were not checked.
 - The kit has no antenna rules, so no antenna check had anything to judge.
 - The timing models were read back by the project's view check only (pins and parsing). No top-level timing run with them was made here.
 - The deadlock of two engines that drain to each other cannot be shown by the block alone (see `Drains`_).

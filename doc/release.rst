@@ -1,6 +1,148 @@
 Rosefish-CRE releases
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 replaces the ``clk`` tree of release 1.1 with a tree planned from the floorplan (the Clock plan of :doc:`spec`) and keeps everything else that release 1.1 handed to the NIC top: the RTL frozen at b6bf6b5, the outline, the macro placement, the pins, the port budgets and the function. The change is one run, R10 (runs/r10_release_1_2.rst): ``make release`` in a fresh clone with an empty build folder; the stages were built at eb3aa76, and sign-off was run again at 2716ca0 after the scan shift check gained models for RVT clock gates, with every stage up to date. The later commits change only documents and run records. Sign-off ended::
+
+   SIGNOFF PASS rosefish_cre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- The tree. Release 1.1's tree was the tool's stock clustering with the SRAM clock pins hung on it, and its registers arrived over about 78 ps at FF. The tree builder now makes one tree over the register sinks and one over the 113 clock gates with leaf clusters smaller than a slice channel, an SLVT trunk and an SRAM leaf buffer at each macro's pin edge fed beside its slice's registers. A balancing pass (flow/clock_balance.tcl) then corrects whole branches by delay buffers, faster cells and skipped levels, and a routed trim (flow/clock_trim.tcl) corrects whole subtrees on the extracted parasitics by swapping their root cell for another flavour of the same outline, so no wire moves. The spread of ``clk`` arrivals is less than half of release 1.1's at SS, TT and FF, and the mean insertion delay is lower at each corner.
+- Setup at SS. A balanced tree takes away the late capture clock that release 1.1's tree gave the flag store's read registers by chance (design review C5). The balancing pass now aims those registers 10 ps late on purpose, and the routed setup repair swaps paths to a 10 ps margin.
+- Hold. With the spread halved, the hold repair before routing adds 3,140 buffers against 4,666, and the routed hold stage finishes with 198 swaps to slower flavours.
+- The project's tree report (flow/tree_report.sh, ``make tree``) and its targets (checks/clock_tree.py, ``make check-tree``) measure the tree at SS, TT and FF on the final database and its extraction; ``make check-tree-fault`` shows them failing on bad inputs.
+- The insertion delays in :doc:`integration` are the new tree's, and the NIC top balances its tree against them.
+- The boundary margins moved with the tree and stay positive at every corner: the AXI inputs keep +35.0 ps of setup at SS beyond their budget (46.0 ps in 1.1) and +9.2 ps of hold at FF (19.8 ps), and ``m_axis_tready`` +38.6 ps of setup at SS (63.5 ps). :doc:`integration` gives every port group at each corner.
+
+Targets of 1.2
+~~~~~~~~~~~~~~
+
+Every figure is from run R10. Figures that rest on the SRAM's typical-only model are marked as estimates. Release 1.1's figures are from run R07.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - R07 (1.1)
+     - R10 (1.2)
+   * - ``clk`` spread over every register and SRAM clock pin, mid arrivals, SS / TT / FF
+     - half of release 1.1's: 43.5 / 40.4 / 38.9 ps
+     - 87.0 / 80.8 / 77.8 ps
+     - 37.0 / 30.2 / 34.9 ps
+   * - the same, late arrivals
+     - 46.1 / 43.2 / 41.8 ps
+     - 92.3 / 86.5 / 83.6 ps
+     - 42.3 / 31.9 / 38.1 ps
+   * - the same, early arrivals
+     - 40.8 / 37.5 / 36.0 ps
+     - 81.6 / 75.0 / 72.0 ps
+     - 34.2 / 28.4 / 31.7 ps
+   * - Mean ``clk`` insertion delay, SS / TT / FF
+     - at most release 1.1's
+     - 338.4 / 257.9 / 213.7 ps
+     - 320.6 / 250.0 / 213.1 ps
+   * - Hold at SS / TT / FF, both modes, 8 ps hold uncertainty in
+     - at least +6 ps
+     - +18.5 / +13.1 / +8.0 ps
+     - +9.2 / +10.4 / +8.0 ps
+   * - Core period at SS with 5% OCV
+     - setup at least release 1.1's +8.5 ps
+     - +8.5 ps
+     - +10.7 ps (``func``, SS)
+   * - Port registers near the mean clock arrival
+     - 45.45 ps
+     - 29.3 ps
+     - 21.6 ps (``clk``, SS)
+   * - Clock slew at TT
+     - 60 ps
+     - 52.7 ps
+     - 53.9 ps
+   * - Slew at SS
+     - 320 ps
+     - 303.4 ps
+     - 309.6 ps
+   * - Static IR drop per rail
+     - 2%
+     - VDD 1.53%, VSS 1.69% (estimates)
+     - VDD 1.60%, VSS 1.79% (estimates)
+   * - SLVT share of instances
+     - at most 35%
+     - 23.7%
+     - 26.8% (20,972 of 78,206)
+   * - Die area of the frozen outline
+     - 49,650 to 49,700 um^2
+     - 49,684.9 um^2
+     - 49,684.9 um^2
+   * - Routing, DRC and LVS
+     - clean
+     - clean, DRC on 107 of 532 windows
+     - clean, DRC on 107 of 532 windows
+   * - Sequential-fragment throughput and write-back
+     - 1 beat per cycle, at most 7 cycles
+     - 1.0, 5 cycles
+     - 1.0, 5 cycles (``workload``)
+   * - Withdrawn 256x256 macro
+     - in no netlist or database
+     - none found
+     - none in 208 files scanned
+   * - Standard cells
+     - at most 100,000
+     - 79,036 as routed
+     - 78,206 as routed
+   * - Hold buffers
+     - reported
+     - 4,666
+     - 3,140
+   * - Cells swapped by the routed hold stage
+     - reported
+     - 70
+     - 198
+   * - Routed utilization of the L
+     - reported
+     - 55.92%
+     - 55.79%
+   * - Wire length
+     - reported
+     - 710,756 um
+     - 709,850 um
+   * - Power on ``workload`` at SS, of it clock
+     - reported
+     - 72.57 mW, 6.19 mW (estimate)
+     - 74.39 mW, 8.19 mW (estimate)
+
+Closed in 1.2
+~~~~~~~~~~~~~
+
+- Every check of ``signoff run --release`` passed or had nothing to judge, with nothing on the pending list, and the project's own scripts passed.
+- The known gap of 1.1, a hold margin that came from a tree spreading the registers over about 70 ps at FF, is closed: the spread is 34.9 ps at FF and the hold buffers fell by a third.
+- The clock slew row that run R08 left on the pending list is gone: R10's worst clock slew at TT is 53.9 ps.
+
+Open in 1.2
+~~~~~~~~~~~
+
+Nothing stands on the pending list. These gaps are known and stay open:
+
+- The mean insertion delay at FF lies only 0.6 ps under release 1.1's.
+- Clock power rose by 2.0 mW (6.19 to 8.19 mW, estimate) with the 704 delay buffers of the balancing pass and the SLVT trunk.
+- Hold at SS and TT is smaller than in 1.1 (+9.2 against +18.5 ps at SS), though above +6 ps; the cause was not traced. Sign-off reads +9.2 ps at SS where the flow's own hold report read +11.8 ps; that difference was not traced either.
+- Settling the tree on global-route parasitics did not converge in three trials (runs/r09_clock_tree.rst), so the tree is balanced on the placement estimate and corrected after routing. A gated subtree still moves by up to about 20 ps at FF in routing.
+- Hanging each clock gate on the register tree beside its group, and setting the SRAM leaves ahead of their slices, are left for a later tree (design review C1 and C6).
+- The gaps of 1.1 that the tree does not touch stay: the ring gates' ``SE`` check in ``shift`` mode, the packed ingress and ring pins, and a change after routing that adds cells costs a full detailed route.
+
+Not checked in 1.2
+~~~~~~~~~~~~~~~~~~
+
+- SRAM timing, power and IR rest on the kit's typical-only SRAM model (with a 10% timing derate) and an assumed 3 mW per SRAM. Those figures are estimates.
+- Sign-off's DRC deck ran on the 107 of 532 windows that it samples. The other windows were not checked.
+- The kit has no antenna rules, so no antenna check had anything to judge.
+- The GDS holds the SRAMs as empty cells, because the kit has no SRAM layout. DRC and LVS took them as black boxes.
+- No timing run of the NIC top with the views, and no flat timing of the block inside the top, was made.
+
 Release 1.1
 -----------
 

@@ -127,7 +127,7 @@ The tree as routed, drawn by ``make tree-picture`` from R09's final database: th
 Not done in this run
 --------------------
 
-- ``make release`` was not run: the session ended first.
+- ``make release`` was not run: the session ended first. Run R10 (:doc:`r10_release_1_2`) is the release run of this flow, from an empty build.
 
 ``make record`` on the same build (signoff run --record) re-recorded runs/signoff.csv and ended ``SIGNOFF FAIL`` with 28 checks passed and only ``clocks`` failed, by one item: nothing fails any more under the pending row for clock slew (R08's 61.6 ps at TT), so sign-off asks for the row to be removed, and it is. Its figures against R07's record: setup +10.7 ps and hold +8.0 ps (worst over the corners), power 74.39 mW on the workload activity (R07: 72.57 mW, R08: 73.98 mW), wire length 709,850 um, cell area 11,478 um2. The SRAM paths and power in these figures rest on the typical-only SRAM model and are estimates.
 - The cell count after the trim and the routed utilization of the L are those of the final stage summary above; power against R07 is in the record's comparison only.

@@ -356,3 +356,13 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 78,206
      - 11,478 um2
      - :doc:`r09_clock_tree`
+   * - R10
+     - release run of 1.2: R09's flow from an empty build, final, views, sign-off
+     - +10.7 ps
+     - 0
+     - +8.0 ps
+     -
+     - 0
+     - 78,206
+     - 11,478 um2
+     - :doc:`r10_release_1_2`
