@@ -4,7 +4,7 @@ Rosefish-CRE releases
 Release 1.2
 -----------
 
-Release 1.2 replaces the ``clk`` tree of release 1.1 with a tree planned from the floorplan (the Clock plan of :doc:`spec`) and keeps everything else that release 1.1 handed to the NIC top: the RTL frozen at b6bf6b5, the outline, the macro placement, the pins, the port budgets and the function. The change is one run, R10 (runs/r10_release_1_2.rst): ``make release`` in a fresh clone with an empty build folder; the stages were built at eb3aa76, and sign-off was run again at 2716ca0 after the scan shift check gained models for RVT clock gates, with every stage up to date. The later commits change only documents and run records. Sign-off ended::
+Release 1.2 is commit c1ba292. It replaces the ``clk`` tree of release 1.1 with a tree planned from the floorplan (the Clock plan of :doc:`spec`) and keeps everything else that release 1.1 handed to the NIC top: the RTL frozen at b6bf6b5, the outline, the macro placement, the pins, the port budgets and the function. The change is one run, R10 (runs/r10_release_1_2.rst): ``make release`` in a fresh clone with an empty build folder; the stages were built at eb3aa76, and sign-off was run again at 2716ca0 after the scan shift check gained models for RVT clock gates, with every stage up to date. The later commits change only documents and run records. Sign-off ended::
 
    SIGNOFF PASS rosefish_cre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 

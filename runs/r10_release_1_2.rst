@@ -6,7 +6,7 @@ Run R10 is the release run of release 1.2, the ``clk`` tree planned from the flo
 - The clone was taken at eb3aa76, which empties signoff/pending because R09 met the rows it held, and ``make release`` built every stage from synthesis to the hand-off views, then ran ``signoff run signoff/rosefish_cre.toml --release`` and the project's own scripts.
 - That first release run ended ``SIGNOFF FAIL``, with 29 checks passed and only ``faults`` failed. The planted fault ``scan_chain_link`` could not run clean, because the project's scan shift check (``make check-scan``) stopped on the unfaulted design with ``no simulation model for cell ICGx1_ASAP7_75t_R``. The routed clock trim of release 1.2 swaps clock gates too, and one gate in the final netlist is an RVT ``ICGx1``. The check had models for the LVT and SLVT gates only. The own scripts failed on the same check.
 - Commit e6b2a96 adds the RVT clock gates to the check's models (checks/scan_shift/clock_gates.v). No flow input changed. The clone was moved to 2716ca0, and ``make release`` was run again in the same build: every stage was up to date, and sign-off and the own scripts ran again.
-- ``make record`` ran on the same build after that.
+- ``make record`` ran on the same build after that and ended ``SIGNOFF PASS rosefish_cre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record``. It wrote runs/signoff.csv unchanged: every figure equals R09's record (setup +10.7 ps, hold +8.0 ps, power 74.39 mW, wire length 709,850 um, cell area 11,478 um2), so the file stays as committed with R09.
 
 Verdict
 -------

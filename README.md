@@ -8,7 +8,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the port-level behaviour [doc
 
 ## Status
 
-This is **release 1.2** of `rosefish_cre`, signed off by run R10: `make release` in a fresh clone with an empty build folder ended with `SIGNOFF PASS rosefish_cre: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, and the project's own scripts passed. Its figures come from run R10 ([runs/r10_release_1_2.rst](runs/r10_release_1_2.rst)). The stages were built at commit eb3aa76 and sign-off was run again at 2716ca0, after the scan shift check gained models for RVT clock gates, with every stage up to date. The RTL is frozen at commit b6bf6b5, and the outline, macro placement, pins, port budgets and function are those of release 1.0 (commit bf3c5d9, tag `v1.0`, run R06). Release 1.1 is commit 3abf77c (tag `v1.1`, run R07).
+This is **release 1.2** of `rosefish_cre`, signed off by run R10: `make release` in a fresh clone with an empty build folder ended with `SIGNOFF PASS rosefish_cre: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, and the project's own scripts passed. Release 1.2 is commit c1ba292; its figures come from run R10 ([runs/r10_release_1_2.rst](runs/r10_release_1_2.rst)). The stages were built at commit eb3aa76 and sign-off was run again at 2716ca0, after the scan shift check gained models for RVT clock gates, with every stage up to date. The RTL is frozen at commit b6bf6b5, and the outline, macro placement, pins, port budgets and function are those of release 1.0 (commit bf3c5d9, tag `v1.0`, run R06). Release 1.1 is commit 3abf77c (tag `v1.1`, run R07).
 
 Release 1.2 replaces the `clk` tree with one planned from the floorplan (the Clock plan of [doc/spec.rst](doc/spec.rst)): a tree over the registers and one over the 113 clock gates with small leaf clusters, an SLVT trunk, an SRAM leaf at each macro, a balancing pass after the tree (flow/clock_balance.tcl) and a trim of whole subtrees on the routed, extracted database by flavour swaps that move no wire (flow/clock_trim.tcl). The first tree, R08 ([runs/r08_clock_tree.rst](runs/r08_clock_tree.rst)), missed four targets; the second, R09 ([runs/r09_clock_tree.rst](runs/r09_clock_tree.rst)), met them, and R10 is its release run. The release notes are [doc/release.rst](doc/release.rst). R10 ran `signoff run signoff/rosefish_cre.toml --release` whole (both modes at SS, TT and FF, the locked limits, the goals, the figures of runs/signoff.csv and every planted fault), the project's own scripts beside it, and `make check-tree` for the tree figures. The table gives each target against that run.
 
