@@ -209,6 +209,11 @@ module cre_arbiter
   logic held_forward;
   logic start_forward;
   logic head_forward;
+  logic sweep_blocked;
+  logic held_blocked;
+  logic start_blocked;
+  logic sweep_retry;                                // sweep slot held by a bank last cycle
+  logic command_retry;                              // drain slot held by a bank last cycle
   logic sweep_go;
   logic held_go;
   logic start_go;
@@ -252,12 +257,28 @@ module cre_arbiter
     start_forward = forwarded(start_pair);
     head_forward = forwarded(head_pair);
 
-    sweep_go = sweep_forward | ~bank_busy(sweep_bank);
-    held_go = (~(held_fp64 | held_peer) | held_forward | ~bank_busy(held_pair[0]))
-            & credit_ok(held_fp64, held_peer);
-    start_go = (~(head_drain_fp64 | head_drain_peer) | start_forward | ~bank_busy(start_pair[0]))
-             & credit_ok(head_drain_fp64, head_drain_peer);
+    sweep_blocked = ~sweep_forward & bank_busy(sweep_bank);
+    held_blocked = (held_fp64 | held_peer) & ~held_forward & bank_busy(held_pair[0]);
+    start_blocked = (head_drain_fp64 | head_drain_peer) & ~start_forward & bank_busy(start_pair[0]);
+
+    sweep_go = ~sweep_blocked & ~sweep_retry;
+    held_go = ~held_blocked & ~command_retry & credit_ok(held_fp64, held_peer);
+    start_go = ~start_blocked & ~command_retry & credit_ok(head_drain_fp64, head_drain_peer);
     head_go = ~head_update | head_forward | ~bank_busy(head_pair[0]);
+  end
+
+  // A sweep or drain slot that a bank holds waits one more cycle. Granted one
+  // cycle late, it would leave the next slot to meet the write of the slot
+  // before it on the same bank, and every later slot would then be held once.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_retry <= 1'b0;
+      command_retry <= 1'b0;
+    end else begin
+      sweep_retry <= sweep_active & sweep_blocked & ~sweep_retry;
+      command_retry <= ~sweep_active & (command_active ? held_blocked : head_turn & head_command & start_blocked)
+                     & ~command_retry;
+    end
   end
 
   assign head_grant = head_turn & (head_command ? start_go : head_go);

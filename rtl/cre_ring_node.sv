@@ -127,14 +127,18 @@ module cre_ring_node
 
   // A transfer raises request, waits for the acknowledge, then stays in
   // release until the acknowledge falls. A ring reset enters release, so no
-  // new request can meet the acknowledge of a transfer it cut short.
+  // new request can meet the acknowledge of a transfer it cut short. The
+  // synchronizers still hold samples from before the reset, so release also
+  // lasts two more edges after it, and only then reads ack and reload.
   logic request;
   logic releasing;
+  logic [1:0] settle;                                      // edges before release reads the synchronizers
   logic commit_pending;
   logic table_current;                                     // the core got the committed copy
   logic clear_pending;
   logic [15:0] commit_count;
   logic idle;
+  logic settled;
   logic release_done;
   logic start_commit;
   logic start_reload;
@@ -142,7 +146,8 @@ module cre_ring_node
   logic clear_committed;
 
   assign idle = ~request & ~releasing;
-  assign release_done = releasing & ~ack_synced;
+  assign settled = (settle == 2'd0);
+  assign release_done = releasing & settled & ~ack_synced;
   assign start_commit = (idle & commit_write) | (release_done & (commit_pending | commit_write));
   assign start_reload = (idle | release_done) & reload_synced & ~start_commit;
   assign load_committed = ~ring_rst & start_commit;
@@ -155,6 +160,7 @@ module cre_ring_node
     if (ring_rst) begin
       request <= 1'b0;
       releasing <= 1'b1;
+      settle <= 2'd2;
       commit_pending <= 1'b0;
       table_current <= 1'b0;
       clear_pending <= 1'b1;
@@ -166,6 +172,10 @@ module cre_ring_node
         clear_pending <= 1'b0;
       end
 
+      if (~settled) begin
+        settle <= settle - 2'd1;
+      end
+
       if (request) begin
         if (ack_synced) begin
           request <= 1'b0;
@@ -175,7 +185,7 @@ module cre_ring_node
         if (commit_write) begin
           commit_pending <= 1'b1;
         end
-      end else if (releasing & ack_synced) begin
+      end else if (releasing & ~release_done) begin
         if (commit_write) begin
           commit_pending <= 1'b1;
         end
