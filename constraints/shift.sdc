@@ -34,8 +34,11 @@ set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_
 # whole shift and changes it only with both clocks stopped, so there is no
 # transition to time there in this mode; held at 1 instead, SE would stop the
 # ring clock in OpenSTA, as above. The core clock's gates keep their checks
-# on SE, which time scan_en against its budget, setup and hold.
-set_disable_timing -from CLK -to SE [get_cells -filter "ref_name =~ ICG*" u_ring_node.*]
+# on SE, which time scan_en against its budget, setup and hold. The ring
+# node's table gate runs on the core clock, so the gates are named one by one.
+set ring_gates [get_cells -filter "ref_name =~ ICG*" {u_ring_node.gen_working*.u_range_gate.* \
+  u_ring_node.gen_working*.u_exp_gate.* u_ring_node.u_committed_gate.*}]
+set_disable_timing -from CLK -to SE $ring_gates
 
 # PORT ENVIRONMENT
 # A timing model would count the port drivers into its arcs (the clock

@@ -401,7 +401,7 @@ Scan is inserted by the flow. Every flip-flop is swapped for its scan twin after
 - Capture is not constrained by a mode of its own. At the 10 ns test clock the ``func`` paths inside each clock domain have more than 9 ns of margin, but the paths between ``clk`` and ``ring_clk`` are timed only as bounded crossings. Patterns must therefore pulse the two clocks in separate capture cycles, or mask the flops that receive a crossing.
 - ``rst_n`` and ``ring_rst_n`` feed only the first flop of their synchronizers, which are scan flops on the chains. During shift their value does not matter, and in capture they are ordinary inputs.
 - The ``shift`` SDC holds the ``SE`` pin of each of the 13,744 scan flops at 1, not the ``scan_en`` port. Held at the port, the constant also reached the 130 clock gates' ``SE`` pins, and OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at 1, so in release 1.0 the written ``shift`` SDC left the registers behind the gates without a clock: read on the final netlist, it timed 2,691 of the 13,744 scan stages (2,685 on the R07 views). The ``shift`` SDC of release 1.1 times all 13,744 scan stages at SS, TT and FF (run R07, view check), with worst ``shift`` hold of +18.5, +13.1 and +8.0 ps; release 1.2's does too (run R10), with +9.2, +10.4 and +8.0 ps.
-- The clock gates keep ``scan_en`` as a free input, as the tester drives it. The 112 gates of ``clk`` time it as data against its 4 ns port budget, setup and hold. The 18 gates of the ring node would see it as a crossing from ``clk`` that starts 4 ns into the period, against the crossings' bound of 909 ps, although ``scan_en`` stays high through the shift and changes only with both clocks stopped. Their check of ``SE`` against ``CLK`` is therefore disabled in ``shift`` mode (``set_disable_timing``), with the reason in the SDC. The NIC top's own ``shift`` constraints need the same treatment or the case analysis on the flop pins.
+- The clock gates keep ``scan_en`` as a free input, as the tester drives it. The 113 gates of ``clk``, the ring node's table gate among them, time it as data against its 4 ns port budget, setup and hold. The 17 gates of ``ring_clk`` in the ring node would see it as a crossing from ``clk`` that starts 4 ns into the period, against the crossings' bound of 909 ps, although ``scan_en`` stays high through the shift and changes only with both clocks stopped. Their check of ``SE`` against ``CLK`` is therefore disabled in ``shift`` mode (``set_disable_timing``), with the reason in the SDC. The NIC top's own ``shift`` constraints need the same treatment or the case analysis on the flop pins.
 - Sign-off's ``shift`` mode was not short of stages in release 1.0. Its own reports of the R06 database (``timing/shift/CORNER/sta.tsv`` of the ``make signoff`` run in R06's second clone) list setup and hold slack at all 13,744 scan inputs, 13,543 data inputs and 130 clock-gate enables at each corner, the same endpoints as in ``func`` mode, because sign-off times registers behind such gates itself. The gap was in the written SDC that the NIC top reads with OpenSTA.
 - The SRAMs are not on the chains and have no built-in self-test. Nothing here tests them, so a memory test must be planned at the NIC top.
 

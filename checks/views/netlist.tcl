@@ -49,6 +49,38 @@ if {$mode eq "shift"} {
   }
   item shift_${corner}_stages [expr {$stages > 0 && [llength $untimed] == 0}] \
     "[expr {$stages - [llength $untimed]}] of $stages scan stages timed, [llength $untimed] untimed[expr {[llength $untimed] ? ", first [lindex $untimed 0]" : ""}]"
+
+  # Every clock gate on clk must time SE against CLK, setup and hold. Only
+  # the gates on ring_clk may have that check disabled.
+  set core_gates 0
+  set ring_gates 0
+  set untimed {}
+  set unclocked {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set clocks {}
+    foreach clock [get_property $clock_pin clocks] {
+      lappend clocks [get_name $clock]
+    }
+    set clocks [lsort -unique $clocks]
+    if {$clocks eq "clk"} {
+      incr core_gates
+      set pin [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $hold] || ![string is double -strict $setup] || abs($hold) > 1e6 || abs($setup) > 1e6} {
+        lappend untimed [get_full_name $pin]
+      }
+    } elseif {$clocks eq "ring_clk"} {
+      incr ring_gates
+    } else {
+      lappend unclocked "[get_full_name $cell] ($clocks)"
+    }
+  }
+  item shift_${corner}_gate_clocks [expr {$core_gates + $ring_gates > 0 && [llength $unclocked] == 0}] \
+    "$core_gates clock gates on clk, $ring_gates on ring_clk, [llength $unclocked] on neither[expr {[llength $unclocked] ? ", first [lindex $unclocked 0]" : ""}]"
+  item shift_${corner}_gates [expr {$core_gates > 0 && [llength $untimed] == 0}] \
+    "[expr {$core_gates - [llength $untimed]}] of $core_gates clock gates on clk time SE, [llength $untimed] untimed[expr {[llength $untimed] ? ", first [lindex $untimed 0]" : ""}]"
   item shift_${corner}_slack [expr {[worst max] >= 0 && [worst min] >= 0}] "worst setup [worst max] ps, worst hold [worst min] ps"
   puts "DONE netlist_${mode}_$corner"
   exit 0

@@ -83,4 +83,18 @@ open(sys.argv[2], "w").write("\n".join(kept) + "\n")
 PY
 expect_fail shift_ring_gates shift_SS_slack
 
+# SHIFT CONSTRAINTS OF RELEASE 1.2
+# Release 1.2 disabled SE against CLK on every clock gate of the ring node,
+# the table gate on clk included, so scan_en was untimed there.
+copy_views shift_table_gate
+rm "$work/shift_table_gate/rosefish_cre_shift_SS.sdc"
+python3 - "$views/rosefish_cre_shift_SS.sdc" "$work/shift_table_gate/rosefish_cre_shift_SS.sdc" <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+assert "u_table_gate" not in text, "the shift constraints already name the table gate"
+text += "set_disable_timing -from CLK -to SE [get_cells {u_ring_node.u_table_gate.*}]\n"
+open(sys.argv[2], "w").write(text)
+PY
+expect_fail shift_table_gate shift_SS_gates
+
 exit $failed
