@@ -190,11 +190,11 @@ Ingress
      - reserved
      - accepted and discarded; sets the sticky ``bad_op`` status bit
 
-Peer lanes are added as 64-bit two's-complement integers, with no conversion. On a drain or clear command only op and window are read.
+Peer lanes are added as 64-bit two's-complement integers, with no conversion. A beat's fields that its op does not use are ignored.
 
-The element address is ``32 * base_granule + offset``. A beat is discarded, and sets the sticky ``window_miss`` status bit, when its window is disabled, its granule count is zero, ``offset / 32`` is not below the granule count, or ``base_granule + offset / 32`` is above 31. A discarded beat takes one pipeline slot and writes nothing.
+The element address is ``32 * base_granule + offset``. A beat is discarded, and sets the sticky ``window_miss`` status bit, when its window is disabled, its granule count is zero or above 32, ``offset / 32`` is not below the granule count, or ``base_granule + offset / 32`` is above 31. A discarded beat takes one pipeline slot, writes nothing and adds nothing to a granule counter.
 
-Ingress holds a two-entry register slice. ``s_axis_tready`` is low exactly while its second entry is full, or while the core is in reset, clearing the store or waiting for its configuration (see Resets).
+Ingress holds a two-entry register slice. ``s_axis_tready`` is low exactly while its second entry is full, or while the core is in reset, clearing the store or waiting for its configuration (see Resets). A drain or clear leaves the slice when its first slot is granted, so two more beats can be accepted behind it.
 
 Store and pipeline
 ------------------
@@ -205,7 +205,7 @@ The arbiter grants at most one operation a cycle. An update accepted at edge 0, 
 
 Every operation that writes a word (update, sweep, drain, clear, reset clearing) is forwarded to later operations on the same word. An operation granted 1, 2 or 3 cycles after an earlier operation on the same bank and word takes that operation's result and flags instead of the memory read, from the latest such operation. At a distance of 4 or more it reads the memory, which by then holds the earlier write. The outcome is the same as if operations ran one at a time in grant order, whatever their distance.
 
-A read of a bank at an edge where that bank writes a different word is not possible. The arbiter then holds the operation one cycle and tries again. The write always wins. The order of operations is never changed by a stall. Note that on streams that are neither consecutive pairs nor one element's halves this rule can settle into one grant every other cycle (for example pairs 2, 1, 3, 4, 5 after an idle cycle) until the stream pauses for two cycles. Only the throughput of sequential fragments is specified.
+A read of a bank at an edge where that bank writes a different word is not possible. The arbiter then holds the operation one cycle and tries again. The write always wins. The order of operations is never changed by a stall. Note that on streams that are neither consecutive pairs nor one element's halves this rule can settle into one grant every other cycle (for example pairs 2, 1, 3, 4, 5 after an idle cycle) until two cycles pass without a grant. Only the throughput of sequential fragments is specified. A fragment that follows another with no gap can lose one edge at the junction.
 
 Sweeps
 ------
@@ -216,14 +216,14 @@ No element can take more than 1,023 contributions between two folds, so no lower
 
 On a continuous stream of consecutive pairs, the sweep shows as exactly 16 consecutive edges with ``s_axis_tready`` low. If the triggering beat is accepted at edge t, no beat is accepted at edges t+3 to t+18, and beats are accepted again from edge t+19. Counted from the grant of the triggering beat at edge g, which is t+1 in that case, the edges are g+2 to g+17. This form also holds when the first beat granted after a sweep triggers the next sweep. The sweep's slots keep the stream's alternation of banks, so none of them is held by a write. No other edge of such a stream has ``s_axis_tready`` low.
 
-A stream of one element's peer halves has ``s_axis_tready`` low only around sweeps. There the element's writes still in flight hold the first sweep slot, after which the slots fall into the one-grant-every-other-cycle pattern of the stall rule, so such a sweep holds ingress for about 32 edges. Every grant, sweep slots included, follows the stall rule, except that a grant served by forwarding reads nothing and cannot be held.
+A stream of one element's peer halves has ``s_axis_tready`` low only around sweeps. There the element's writes still in flight hold the first sweep slot, so such a sweep holds ingress for 17 to 19 edges. Every grant, sweep slots included, follows the stall rule, except that a grant served by forwarding, or a clear slot, reads nothing and cannot be held.
 
 Drains and clears
 -----------------
 
 A drain or clear command is ordered behind every earlier beat. It is granted in the slot of its first word, and its window's granule counters return to 0 then. It takes one grant slot per word, in ascending element order, and writes zeros with cleared flags to each word. Ingress is held until its last slot is granted. The next operation may follow in the next slot, and reads the cleared word through forwarding.
 
-A drain or clear covers the window's granules up to granule 31. It is discarded, setting ``window_miss``, only when the window is disabled or its granule count is zero.
+A drain or clear covers the window's granules up to granule 31. It is discarded, setting ``window_miss``, only when the window is disabled or its granule count is zero or above 32.
 
 An FP64 drain sends one egress beat per element pair, in ascending order. A peer drain sends four beats per pair: element 2p low lanes, element 2p high lanes, element 2p+1 low lanes, element 2p+1 high lanes. A read is issued only when the egress FIFO has room for all of its beats, counting those still in the pipeline, so back-pressure on ``m_axis_tready`` never loses or reorders data. Beats leave in the order of the window's elements.
 
@@ -360,7 +360,7 @@ Unlisted addresses and bits read as zero and ignore writes. Writes to ``ID`` and
      - ``window_miss``
      - a beat was discarded by the window check since the core reset (sticky)
 
-While ``core_in_reset`` is 1, bits 1, 2, 4 and 5 read 0. ``synced`` also reads 0 after a ring reset, and after a core reset, until the next transfer has ended. Bits 0, 1, 4 and 5 come from the core through two-flop synchronizers, so they follow the core by up to three ``ring_clk`` cycles.
+While ``core_in_reset`` is 1, bits 1, 2, 4 and 5 read 0. ``synced`` also reads 0 after a ring reset, and after a core reset, until the next transfer has ended. The core sets ``bad_op`` and ``window_miss`` when it grants the beat. Bits 0, 1, 4 and 5 come from the core through two-flop synchronizers, so they follow the core by up to three ``ring_clk`` cycles.
 
 Configuration transfer
 ----------------------
@@ -378,9 +378,9 @@ Each reset pin passes two flip-flops of its own clock. The domain's synchronous 
 
 Core reset. If ``rst_n`` falls before edge t, the core behaves normally at edges t and t+1, and is reset from edge t+2. Beats accepted up to edge t+1 are discarded with the rest of the core state, and so are egress beats not yet taken. ``s_axis_tready`` and ``m_axis_tvalid`` are low from edge t+2 on, so no transfer happens at edge t+2. When the reset ends, the core clears every word of both banks (256 cycles, both banks writing each cycle), clears all flags and granule counters, and asks the ring node for the committed table. ``s_axis_tready`` rises once both are done. A beat offered in the first cycle after the reset ends waits, and is accepted at the first edge with ``s_axis_tready`` high. The ring node is not affected, except that ``STATUS`` shows ``core_in_reset``.
 
-Ring reset. If ``ring_rst_n`` falls before ring edge t, frames taken at edges t and t+1 are handled normally, and from edge t+2 the ring registers return to their reset values, ``ring_out_valid`` is low and arriving frames are dropped. When ``ring_rst_n`` rises before ring edge u, frames at edges u and u+1 are dropped and the frame at edge u+2 is the first one taken. A ring reset during a transfer drops the request without a copy being made. The core keeps the table it holds and goes on accumulating with it. A ring reset also returns the committed copy to its reset value, every window disabled, so a core reset that follows it before any commit loads that table. After a ring reset the ring node waits for the core to lower the acknowledge of a transfer it cut short before it starts another, and a commit in that time sets ``commit_pending``.
+Ring reset. If ``ring_rst_n`` falls before ring edge t, frames taken at edges t and t+1 are handled normally, and from edge t+2 the ring registers return to their reset values, ``ring_out_valid`` is low and arriving frames are dropped. When ``ring_rst_n`` rises before ring edge u, frames at edges u and u+1 are dropped and the frame at edge u+2 is the first one taken. A ring reset during a transfer drops the request. The core keeps the table it holds, the new one if it has already made its copy, and goes on accumulating with it. A ring reset also returns the committed copy to its reset value, every window disabled, so a core reset that follows it before any commit loads that table. After a ring reset the ring node waits for the core to lower the acknowledge of a transfer it cut short before it starts another, and a commit in that time sets ``commit_pending``.
 
-After a core reset alone the core receives the ring node's committed copy. The reload request is raised when the core reset takes effect, the ring node starts the transfer at once, and the core makes its copy at the first ``clk`` edge after its reset ends at which it sees the synchronized request. A commit during a core reset therefore sets ``commit_pending``. After a ring reset alone the core keeps its table until the next commit, so the ring's registers read as their reset values while the core still holds the earlier table.
+After a core reset alone the core receives the ring node's committed copy. The reload request is raised when the core reset takes effect, the ring node starts the transfer at once, and the core makes its copy at the first ``clk`` edge after its reset ends at which it sees the synchronized request. A commit during a core reset sets ``commit_pending`` once the ring node sees the reset, up to three ``ring_clk`` cycles after it acts. An earlier commit starts its own transfer, which the core takes when its reset ends. After a ring reset alone the core keeps its table until the next commit, so the ring's registers read as their reset values while the core still holds the earlier table.
 
 Scan
 ----

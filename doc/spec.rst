@@ -184,19 +184,19 @@ The ingress slice has two entries, and ``s_axis_tready`` is registered. It is lo
 - Edges t+2 to t+17. The sweep holds all 16 grant slots. At edge t+2 one more beat is accepted, which fills the second entry, and ``s_axis_tready`` is low from edge t+3.
 - Edge t+18. The oldest waiting beat is granted. An entry frees and ``s_axis_tready`` is high again for edge t+19.
 
-No beat is accepted at edges t+3 to t+18, 16 edges, one for each sweep slot. Counted from the triggering grant at edge g, the edges are g+2 to g+17, which also covers a sweep triggered by the first beat granted after another sweep. No sweep slot is held by the stall rule, because the sweep keeps the bank alternation. A stream of one element's peer halves is different. There the element's writes in flight hold some sweep slots, and the sweep's writes hold the next beats, for 18 to 20 low edges per sweep as given in :doc:`interface`.
+No beat is accepted at edges t+3 to t+18, 16 edges, one for each sweep slot. Counted from the triggering grant at edge g, the edges are g+2 to g+17, which also covers a sweep triggered by the first beat granted after another sweep. No sweep slot is held by the stall rule, because the sweep keeps the bank alternation. A stream of one element's peer halves is different. There the element's writes in flight hold some sweep slots, and the sweep's writes hold the next beats. :doc:`interface` gives the number of low edges in that case.
 
 Overhead
 ~~~~~~~~
 
 A sequential fragment over all 1,024 elements is 512 beats and adds 16 to the counter of each granule per pass. Since 1,022 / 16 = 63.875, each granule is swept in the 64th pass, at its 14th beat. Over 64 passes, 32 sweeps of 16 edges add 512 cycles to 32,768 beats, which is 1.5625% more cycles (1.538% of all cycles, or 0.9846 beats per cycle with sweeps counted). In the long run a granule is swept every 1,022 beats, 16 / 1,022 = 1.566% more cycles.
 
-The throughput target excludes these edges, and only these. The testbench predicts each sweep from the reference model and fails on any other edge with ``s_axis_tready`` low in a sequential fragment.
+Within a fragment the throughput target excludes these edges, and only these. The testbench predicts each sweep from the reference model and fails on any other edge with ``s_axis_tready`` low in a sequential fragment.
 
 Drains and clears
 -----------------
 
-A drain or clear is a command in the ingress stream and is ordered behind all earlier contributions. When it is granted, the counters of its window's granules return to 0. It then takes one grant slot per word in ascending order. Each slot reads the word (or takes it from the bypass), folds it and writes zeros with cleared flags. Ingress is held until the last slot is granted.
+A drain or clear is a command in the ingress stream and is ordered behind all earlier contributions. When it is granted, the counters of its window's granules return to 0. It then takes one grant slot per word in ascending order. Each drain slot reads the word (or takes it from the bypass) and folds it. Every slot writes zeros with cleared flags. A clear slot reads nothing. Ingress is held until the last slot is granted.
 
 - An FP64 drain sends both elements of a word through the two normalizers and one beat of two results to egress.
 - A peer drain sends the folded lanes, half an element a beat, four beats per word.
@@ -214,7 +214,7 @@ After ``rst_n`` is released, the core clears all 512 words (both banks write in 
 A reset of one domain alone leaves the other running.
 
 - Core reset alone. The pipeline, store, flags and egress FIFO are lost. The ring node keeps its registers, shows ``core_in_reset`` in ``STATUS``, and answers the core's reload request with its committed copy when the reset ends.
-- Ring reset alone. The ring registers return to their defaults, frames are dropped and ``ring_out_valid`` is low. A transfer under way is dropped without a copy. The core keeps its table and goes on accumulating until the next commit.
+- Ring reset alone. The ring registers return to their defaults, frames are dropped and ``ring_out_valid`` is low. A transfer under way is dropped. The core keeps the table it holds and goes on accumulating until the next commit.
 
 Each reset acts two edges of its own clock after its pin changes, in both directions. The transfers at the ports in those two edges are given in :doc:`interface`.
 
@@ -247,7 +247,7 @@ The core copies the table at least two core cycles after the request arrives. Th
 
 Status crosses to the ring domain bit by bit, each through a two-flop synchronizer (``cre_sync``). Every bit that crosses (``core_in_reset``, ``core_ready``, ``bad_op``, ``window_miss``) is an independent level, and no value is assembled from several bits. Skew between the synchronizers therefore cannot produce a wrong reading. They follow the core by up to three ``ring_clk`` cycles.
 
-After a core reset alone the core raises a reload request, and the ring node answers with a transfer of its committed copy. A ring reset drops the request without a copy, so a ring reset alone cannot disable windows in the middle of traffic.
+After a core reset alone the core raises a reload request, and the ring node answers with a transfer of its committed copy. A ring reset drops the request, and the core keeps the table it holds, so a ring reset alone cannot disable windows in the middle of traffic.
 
 Configuration ring
 ------------------
