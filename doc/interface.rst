@@ -205,7 +205,7 @@ The arbiter grants at most one operation a cycle. An update accepted at edge 0, 
 
 Every operation that writes a word (update, sweep, drain, clear, reset clearing) is forwarded to later operations on the same word. An operation granted 1, 2 or 3 cycles after an earlier operation on the same bank and word takes that operation's result and flags instead of the memory read, from the latest such operation. At a distance of 4 or more it reads the memory, which by then holds the earlier write. The outcome is the same as if operations ran one at a time in grant order, whatever their distance.
 
-A read of a bank at an edge where that bank writes a different word is not possible. The arbiter then holds the operation one cycle and tries again. The write always wins. The order of operations is never changed by a stall. Note that on streams that are neither consecutive pairs nor one element's halves this rule can settle into one grant every other cycle (for example pairs 2, 1, 3, 4, 5 after an idle cycle) until two cycles pass without a grant. Only the throughput of sequential fragments is specified. A fragment that follows another with no gap can lose one edge at the junction.
+A read of a bank at an edge where that bank writes a different word is not possible. The arbiter then holds the operation one cycle and tries again. A sweep or drain slot that is held waits one more cycle before it tries again, so that its later slots alternate banks and follow one a cycle. The write always wins. The order of operations is never changed by a stall. Note that on streams that are neither consecutive pairs nor one element's halves this rule can settle into one grant every other cycle (for example pairs 2, 1, 3, 4, 5 after an idle cycle) until two cycles pass without a grant. Only the throughput of sequential fragments is specified. A fragment that follows another with no gap can lose one edge at the junction.
 
 Sweeps
 ------
@@ -378,9 +378,9 @@ Each reset pin passes two flip-flops of its own clock. The domain's synchronous 
 
 Core reset. If ``rst_n`` falls before edge t, the core behaves normally at edges t and t+1, and is reset from edge t+2. Beats accepted up to edge t+1 are discarded with the rest of the core state, and so are egress beats not yet taken. ``s_axis_tready`` and ``m_axis_tvalid`` are low from edge t+2 on, so no transfer happens at edge t+2. When the reset ends, the core clears every word of both banks (256 cycles, both banks writing each cycle), clears all flags and granule counters, and asks the ring node for the committed table. ``s_axis_tready`` rises once both are done. A beat offered in the first cycle after the reset ends waits, and is accepted at the first edge with ``s_axis_tready`` high. The ring node is not affected, except that ``STATUS`` shows ``core_in_reset``.
 
-Ring reset. If ``ring_rst_n`` falls before ring edge t, frames taken at edges t and t+1 are handled normally, and from edge t+2 the ring registers return to their reset values, ``ring_out_valid`` is low and arriving frames are dropped. When ``ring_rst_n`` rises before ring edge u, frames at edges u and u+1 are dropped and the frame at edge u+2 is the first one taken. A ring reset during a transfer drops the request. The core keeps the table it holds, the new one if it has already made its copy, and goes on accumulating with it. A ring reset also returns the committed copy to its reset value, every window disabled, so a core reset that follows it before any commit loads that table. After a ring reset the ring node waits for the core to lower the acknowledge of a transfer it cut short before it starts another, and a commit in that time sets ``commit_pending``.
+Ring reset. If ``ring_rst_n`` falls before ring edge t, frames taken at edges t and t+1 are handled normally, and from edge t+2 the ring registers return to their reset values, ``ring_out_valid`` is low and arriving frames are dropped. When ``ring_rst_n`` rises before ring edge u, frames at edges u and u+1 are dropped and the frame at edge u+2 is the first one taken. A ring reset during a transfer drops the request. The core keeps the table it holds, the new one if it has already made its copy, and goes on accumulating with it. A ring reset also returns the committed copy to its reset value, every window disabled, so a core reset that follows it before any commit loads that table. After a ring reset the ring node waits two ring edges, and then until the core has lowered the acknowledge of a transfer it cut short, before it starts another transfer. It starts none before edge u+4, and a commit in that time sets ``commit_pending``.
 
-After a core reset alone the core receives the ring node's committed copy. The reload request is raised when the core reset takes effect, the ring node starts the transfer at once, and the core makes its copy at the first ``clk`` edge after its reset ends at which it sees the synchronized request. A commit during a core reset sets ``commit_pending`` once the ring node sees the reset, up to three ``ring_clk`` cycles after it acts. An earlier commit starts its own transfer, which the core takes when its reset ends. After a ring reset alone the core keeps its table until the next commit, so the ring's registers read as their reset values while the core still holds the earlier table.
+After a core reset alone the core receives the ring node's committed copy. The reload request is raised when the core reset takes effect, the ring node starts the transfer as soon as no other transfer or release is under way, and the core makes its copy at the first ``clk`` edge after its reset ends at which it sees the synchronized request. A commit during a core reset sets ``commit_pending`` once the ring node sees the reset, up to three ``ring_clk`` cycles after it acts. An earlier commit starts its own transfer, which the core takes when its reset ends. After a ring reset alone the core keeps its table until the next commit, so the ring's registers read as their reset values while the core still holds the earlier table.
 
 Scan
 ----

@@ -166,7 +166,7 @@ Forwarding covers every operation that writes a word: updates, sweep slots, drai
 
 The distance-1 path (sum register, operand mux, 64-bit adder, sum register) is the loop that must close in one cycle. Back-to-back updates of one element depend on it, and two peer halves of one element run back to back.
 
-A read of a bank at an edge where that bank writes a different word is held one cycle, and the write wins. A stall never reorders operations. It does not occur on a stream of consecutive pairs, because of the odd distance.
+A read of a bank at an edge where that bank writes a different word is held one cycle, and the write wins. A held sweep or drain slot waits one cycle more. Granted one cycle late, it would put the next slot on the edge where that bank writes the slot before it, every later slot would then be held once, and the sweep or drain would run at half rate to its end. A stall never reorders operations. It does not occur on a stream of consecutive pairs, because of the odd distance.
 
 Sweeps
 ------
@@ -247,7 +247,7 @@ The core copies the table at least two core cycles after the request arrives. Th
 
 Status crosses to the ring domain bit by bit, each through a two-flop synchronizer (``cre_sync``). Every bit that crosses (``core_in_reset``, ``core_ready``, ``bad_op``, ``window_miss``) is an independent level, and no value is assembled from several bits. Skew between the synchronizers therefore cannot produce a wrong reading. They follow the core by up to three ``ring_clk`` cycles.
 
-After a core reset alone the core raises a reload request, and the ring node answers with a transfer of its committed copy. A ring reset drops the request, and the core keeps the table it holds, so a ring reset alone cannot disable windows in the middle of traffic.
+After a core reset alone the core raises a reload request, and the ring node answers with a transfer of its committed copy. A ring reset drops the request, and the core keeps the table it holds, so a ring reset alone cannot disable windows in the middle of traffic. The ring node's acknowledge and reload synchronizers are not reset, so after a ring reset they still hold samples from before it. The ring node therefore stays in release for two more ring edges and decides only on levels sampled after the reset began. A commit in that time is held as pending.
 
 Configuration ring
 ------------------
