@@ -146,12 +146,35 @@ proc clock_tree_skip {inst} {
     return 0
   }
   set upper [[$parent findITerm A] getNet]
-  if {$upper eq "NULL"} {
+  if {$upper eq "NULL" || [info exists ::balance_kept([$inst getName])]} {
     return 0
   }
+  lappend ::balance_skipped [list [$inst getName] [$net getName] $::balance_high([$inst getName])]
   $input disconnect
   $input connect $upper
   return 1
+}
+
+# A skip puts the node on a net with a longer wire and more load, which can
+# leave it later than before. Such a skip is undone, and the node is not
+# skipped again.
+proc clock_tree_undo_skips {} {
+  set block [ord::get_db_block]
+  set undone 0
+  foreach skip $::balance_skipped {
+    lassign $skip name net before
+    if {![info exists ::balance_high($name)] || $::balance_high($name) eq "" || $::balance_high($name) <= $before} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set input [$inst findITerm [clock_node_input $inst]]
+    $input disconnect
+    $input connect [$block findNet $net]
+    set ::balance_kept($name) 1
+    incr undone
+  }
+  set ::balance_skipped {}
+  return $undone
 }
 
 proc clock_tree_delay {inst} {
@@ -273,6 +296,8 @@ proc speed_clock_trunk {root_net {leaves 0}} {
 proc balance_clock_tree {root_net target window step rounds {skip 0} {weight 0.5}} {
   set block [ord::get_db_block]
   set ::balance_skip [expr {$skip > 0}]
+  set ::balance_skipped {}
+  array unset ::balance_kept
   set ::balance_weight $weight
   set ::balance_index 0
   estimate_parasitics -$::balance_parasitics
@@ -293,15 +318,28 @@ proc balance_clock_tree {root_net target window step rounds {skip 0} {weight 0.5
     set target [expr {$late_sum / $count + ($offset eq "" ? 0 : $offset)}]
   }
   for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics -$::balance_parasitics
-    foreach name {balance_children balance_sinks balance_low balance_high balance_group_mean} {
-      array unset ::$name
+    set undone 0
+    while 1 {
+      estimate_parasitics -$::balance_parasitics
+      foreach name {balance_children balance_sinks balance_low balance_high balance_group_mean} {
+        array unset ::$name
+      }
+      set ::balance_order {}
+      set ::balance_children(root) {}
+      set ::balance_sinks(root) {}
+      clock_tree_walk [$block findNet $root_net] root
+      clock_tree_ranges root
+      if {[llength $::balance_skipped] == 0} {
+        break
+      }
+      incr undone [clock_tree_undo_skips]
+      if {$undone == 0} {
+        break
+      }
     }
-    set ::balance_order {}
-    set ::balance_children(root) {}
-    set ::balance_sinks(root) {}
-    clock_tree_walk [$block findNet $root_net] root
-    clock_tree_ranges root
+    if {$undone > 0} {
+      puts [format "BALANCE round %d: %d skipped levels undone" $round $undone]
+    }
     if {[regexp {^p([0-9]+)$} $target -> percent]} {
       set means {}
       foreach {name mean} [array get ::balance_group_mean] {

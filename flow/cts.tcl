@@ -85,10 +85,10 @@ read_constraints func
 
 # TRUNK AND LATENCY BALANCING
 # Target the mean arrival, window of 10 ps, delay buffers of about 18 ps at
-# SS, at most 12 rounds, levels skipped in the first 3, slow and fast corner
+# SS, at most 12 rounds, levels skipped in the first 5, slow and fast corner
 # weighted alike.
 speed_clock_trunk clk
-balance_clock_tree clk mean 10 18 12 3 0.5
+balance_clock_tree clk mean 10 18 12 5 0.5
 
 # TIMING REPAIR
 estimate_parasitics -placement
