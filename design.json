@@ -43,7 +43,8 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=hazards",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=ring_reset_copy"
     ]
   },
   "spec": "doc/spec.rst",

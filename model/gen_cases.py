@@ -975,6 +975,27 @@ def ring_reset_case():
     return script
 
 
+# RING RESET AFTER THE RELOAD COPY
+def ring_reset_copy_case():
+    """One table and one burst of traffic, which the bench repeats around each pair of resets."""
+    rng = random.Random(22)
+    script = Script("ring_reset_copy")
+    script.label("config")
+    script.window(0, m.Window(True, 1, 3, -7))
+    script.commit()
+
+    # the core keeps window 0 through the ring reset, and its store starts cleared
+    script.label("traffic")
+    script.core.reset()
+    script.ring.reset()
+    for offset in range(0, 30, 2):
+        script.fp64(0, offset, random_value(rng, -7, -4, 100), random_value(rng, -7, -4, 100))
+    # 2^-8 and 3 x 2^-8 drain as 0 and 2^-7 only at base -7
+    script.fp64(0, 30, bits_of(2.0 ** -8), bits_of(3 * 2.0 ** -8))
+    script.drain(0)
+    return script
+
+
 # RING CONFIGURATION
 def ring_case():
     rng = random.Random(20)
@@ -1104,7 +1125,8 @@ def workload_case():
 def main():
     os.makedirs(CASES, exist_ok=True)
     builders = [workload_case, bypass_case, peer_case, specials_case, sweep_case, backpressure_case,
-                core_reset_case, ring_reset_case, ring_case, hazards_case, random_case]
+                core_reset_case, ring_reset_case, ring_case, hazards_case, random_case,
+                ring_reset_copy_case]
     for builder in builders:
         script = builder()
         path = script.write()

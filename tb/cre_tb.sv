@@ -89,9 +89,13 @@ module cre_tb;
     end
   end
 
+  // Ring half periods are kept to multiples of 10 ps, so every ring edge stays 2 ps off the 5 ps grid
+  // of the clk edges and never shares a time step with one.
+  real ring_half_period_ns = 5.0;
+
   initial begin
     #3.217;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever #(ring_half_period_ns) ring_clk = ~ring_clk;
   end
 
   int unsigned cycle = 0;
@@ -1214,6 +1218,127 @@ module cre_tb;
     write_window(4, 32'h0, 32'h0);
   endtask
 
+  // RING RESET AFTER THE RELOAD COPY
+  // Each trial commits window 0, resets the core and pulls ring_rst_n low for one ring cycle, so that
+  // the synchronized ring reset acts at a single ring edge shortly after the core's reload copy. The
+  // reload request is up before rst_n rises, so the copy comes at the third clk edge after the rise,
+  // and both pins are placed from the port timing alone.
+  real copy_ring_periods_ns[3] = '{10.0, 33.6, 182.0};
+  int copy_trials[3] = '{6, 6, 3};               // ring edge offsets per ring period
+  int unsigned copy_runs = 0;
+  int unsigned copy_misses = 0;
+  string copy_first_miss = "";
+
+  task automatic set_ring_period(input real period);
+    ring_half_period_ns = period / 2.0;
+    repeat (2) @(posedge ring_clk);
+  endtask
+
+  // The ring reset acts at the fourth ring edge after start. The core copy lands on the last clk edge
+  // at least offset_ns before it, three edges after the one that core_reset_release waits for.
+  task automatic resets_around_copy(input real offset_ns, output real copy_ns, output real ring_edge_ns);
+    real ring_period;
+    real clk_period;
+    real start;
+    int unsigned t;
+    int unsigned u;
+    ring_period = 2.0 * ring_half_period_ns;
+    core_reset_assert(t);
+    repeat (3) @(posedge ring_clk);
+    @(posedge clk);
+    start = $realtime;
+    @(posedge clk);
+    clk_period = $realtime - start;
+
+    @(posedge ring_clk);
+    ring_edge_ns = $realtime + 4.0 * ring_period;
+    fork
+      begin
+        repeat (2) @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        @(posedge clk);
+        while ($realtime + 5.0 * clk_period <= ring_edge_ns - offset_ns) @(posedge clk);
+        core_reset_release(1'b0, u);
+        while (cycle != u + 2) @(negedge clk);
+        @(posedge clk);
+        copy_ns = $realtime;
+      end
+    join
+  endtask
+
+  task automatic ring_reset_copy_trial(input real offset_ns, input bit check_registers);
+    real copy_ns;
+    real ring_edge_ns;
+    real ring_period;
+    logic [31:0] status;
+    int unsigned expected;
+    int unsigned missing;
+    int unsigned start;
+    string what;
+
+    // committed table, then both resets
+    run_script("config");
+    resets_around_copy(offset_ns, copy_ns, ring_edge_ns);
+    clear_shadow();
+    ring_period = 2.0 * ring_half_period_ns;
+    what = $sformatf("ring %0.1f ns, ring reset %0.1f clk periods after the reload copy", ring_period,
+                     (ring_edge_ns - copy_ns) / period_ns);
+    if (ring_edge_ns < copy_ns || ring_edge_ns - copy_ns >= ring_period) begin
+      fail({what, ": ring reset placed outside the first ring cycle after the copy"});
+    end
+
+    // traffic on the copied table
+    wait_ready();
+    repeat (8) @(posedge ring_clk);
+    run_script("traffic");
+    expected = expected_queue.size();
+    start = cycle;
+    while ((ingress_queue.size() != 0 || offering || expected_queue.size() != 0) && cycle - start < 1000) begin
+      @(posedge clk);
+    end
+    missing = expected_queue.size();
+    expected_queue.delete();
+
+    // status and registers over the ring
+    ring_read(REG_STATUS, status);
+    if (check_registers) check_window_registers("after a ring reset behind the reload copy");
+    $display("ring_reset_copy: %s: STATUS %02h, %0d of %0d drain beats", what, status, expected - missing, expected);
+    copy_runs++;
+    if (missing != 0 || status !== 32'h0000_0002) begin
+      if (copy_misses == 0) begin
+        copy_first_miss = $sformatf("%s: STATUS %02h, expected 02, %0d of %0d drain beats missing", what, status,
+                                    missing, expected);
+      end
+      copy_misses++;
+    end
+  endtask
+
+  task automatic test_ring_reset_copy();
+    real offset_ns;
+    load_script("ring_reset_copy");
+    power_up();
+    foreach (copy_ring_periods_ns[p]) begin
+      set_ring_period(copy_ring_periods_ns[p]);
+      for (int trial = 0; trial < copy_trials[p]; trial++) begin
+        offset_ns = trial * (copy_ring_periods_ns[p] - 1.5 * period_ns) / (copy_trials[p] - 1);
+        ring_reset_copy_trial(offset_ns, p == 0 && trial == 0);
+      end
+    end
+    if (copy_misses != 0) begin
+      fail($sformatf("%0d of %0d ring resets behind the reload copy lost the table; first at %s", copy_misses,
+                     copy_runs, copy_first_miss));
+    end
+
+    // the next commit brings synced back
+    set_ring_period(10.0);
+    run_script("config");
+    run_script("traffic");
+  endtask
+
   // MAIN
   initial begin
     real limit_ns;
@@ -1225,6 +1350,7 @@ module cre_tb;
     if (random_state == 0) random_state = 1;
     void'(next_random());
     limit_ns = test_name == "workload" ? 120000.0 : 60000.0;
+    if (test_name == "ring_reset_copy") limit_ns = 200000.0;
     fork
       begin
         #(limit_ns);
@@ -1233,6 +1359,7 @@ module cre_tb;
     join_none
     case (test_name)
       "workload": test_workload();
+      "ring_reset_copy": test_ring_reset_copy();
       "bypass", "peer", "specials", "sweep", "backpressure", "core_reset", "ring_reset", "ring", "hazards", "random": begin
         load_script(test_name);
         power_up();
