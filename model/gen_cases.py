@@ -1122,11 +1122,37 @@ def workload_case():
     return script
 
 
+# DRAIN RATE
+DRAIN_TRIALS = 12
+
+
+def drain_rate_case():
+    """FP64 drains of the whole store right behind one to four updates, one drain per label."""
+    rng = random.Random(23)
+    script = Script("drain_rate")
+    script.label("config")
+    script.window(7, m.Window(True, 32, 0, 0))
+    script.commit()
+
+    # the writes of pairs 2, 1 and 3 meet the first drain reads of their banks
+    script.label("drain0")
+    for offset in (4, 2, 6):
+        script.fp64(7, offset, random_value(rng, 0), random_value(rng, 0))
+    script.drain(7)
+
+    for trial in range(1, DRAIN_TRIALS + 1):
+        script.label("drain%d" % trial)
+        for pair in rng.sample(range(512), rng.randint(1, 4)):
+            script.fp64(7, 2 * pair, random_value(rng, 0), random_value(rng, 0))
+        script.drain(7)
+    return script
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     builders = [workload_case, bypass_case, peer_case, specials_case, sweep_case, backpressure_case,
                 core_reset_case, ring_reset_case, ring_case, hazards_case, random_case,
-                ring_reset_copy_case]
+                ring_reset_copy_case, drain_rate_case]
     for builder in builders:
         script = builder()
         path = script.write()

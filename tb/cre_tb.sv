@@ -1339,6 +1339,70 @@ module cre_tb;
     run_script("traffic");
   endtask
 
+  // DRAIN RATE
+  // An FP64 drain of the whole store must send its 512 beats one a cycle. The bound leaves 8 edges for
+  // the first drain reads, which the writes of up to four updates still in flight can each hold once.
+  localparam int DRAIN_SLACK = 8;
+
+  bit rate_live = 1'b0;
+  int unsigned rate_beats = 0;
+  int unsigned rate_first = 0;
+  int unsigned rate_last = 0;
+  int unsigned rate_accepts[$];
+
+  always @(posedge clk) begin
+    if (rate_live && m_axis_tvalid === 1'b1 && m_axis_tready) begin
+      if (rate_beats == 0) rate_first = cycle;
+      rate_last = cycle;
+      rate_beats++;
+    end
+    if (rate_live && s_axis_tvalid && s_axis_tready === 1'b1) rate_accepts.push_back(cycle);
+  end
+
+  task automatic test_drain_rate();
+    int unsigned drains;
+    int unsigned misses;
+    int unsigned span;
+    int unsigned accept_span;
+    string first_miss;
+    drains = 0;
+    misses = 0;
+    first_miss = "";
+    load_script("drain_rate");
+    power_up();
+    run_script("config");
+    wait_quiet();
+
+    foreach (script_tag[i]) begin
+      if (script_tag[i] != "K" || script_name[i] == "config") continue;
+      rate_beats = 0;
+      rate_accepts.delete();
+      rate_live = 1'b1;
+      run_script(script_name[i]);
+      wait_quiet();
+      rate_live = 1'b0;
+
+      // beats and edges of this drain
+      span = rate_last - rate_first + 1;
+      accept_span = rate_accepts[rate_accepts.size() - 1] - rate_accepts[0] + 1;
+      $display("drain_rate: %s: update beats %0d, accepted with the drain over %0d edges, %0d beats in %0d edges",
+               script_name[i], rate_accepts.size() - 1, accept_span, rate_beats, span);
+      if (rate_beats != PAIRS) fail($sformatf("%s: %0d egress beats, expected %0d", script_name[i], rate_beats, PAIRS));
+      if (drains == 0 && accept_span != rate_accepts.size()) begin
+        fail($sformatf("%s: beats not accepted on consecutive edges", script_name[i]));
+      end
+      if (span > PAIRS + DRAIN_SLACK) begin
+        if (misses == 0) first_miss = $sformatf("%s, %0d beats in %0d edges", script_name[i], rate_beats, span);
+        misses++;
+      end
+      drains++;
+    end
+    if (misses != 0) begin
+      fail($sformatf("%0d of %0d FP64 drains took more than %0d edges for %0d beats; first %s", misses, drains,
+                     PAIRS + DRAIN_SLACK, PAIRS, first_miss));
+    end
+  endtask
+
   // MAIN
   initial begin
     real limit_ns;
@@ -1360,6 +1424,7 @@ module cre_tb;
     case (test_name)
       "workload": test_workload();
       "ring_reset_copy": test_ring_reset_copy();
+      "drain_rate": test_drain_rate();
       "bypass", "peer", "specials", "sweep", "backpressure", "core_reset", "ring_reset", "ring", "hazards", "random": begin
         load_script(test_name);
         power_up();
