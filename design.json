@@ -44,7 +44,8 @@
       "+test=ring",
       "+test=hazards",
       "+test=random +seed=7",
-      "+test=ring_reset_copy"
+      "+test=ring_reset_copy",
+      "+test=drain_rate"
     ]
   },
   "spec": "doc/spec.rst",
