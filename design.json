@@ -44,8 +44,7 @@
       "+test=ring",
       "+test=hazards",
       "+test=random +seed=7",
-      "+test=ring_reset_copy",
-      "+test=drain_rate"
+      "+test=ring_reset_copy,drain_rate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3,6 +3,8 @@ module cre_tb;
   import fakeram_256x128_pkg::*;
 
   // TEST SELECTION
+  string test_list[$];
+  int test_index = 0;
   string test_name = "workload";
   int unsigned seed = 1;
   real period_ns = 0.909;
@@ -118,7 +120,18 @@ module cre_tb;
   initial begin
     wait (failed);
     $display("BENCH FAIL %s: %s", test_name, fail_reason);
+    for (int i = test_index + 1; i < test_list.size(); i++) $display("TEST NOT RUN %s", test_list[i]);
     $finish;
+  end
+
+  // Each test sets its own deadline.
+  real deadline_ns = 120000.0;
+
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime >= deadline_ns) fail("watchdog");
+    end
   end
 
   int unsigned random_state = 32'h1234_5678;
@@ -1403,24 +1416,87 @@ module cre_tb;
     end
   endtask
 
-  // MAIN
-  initial begin
-    real limit_ns;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("trace_from=%d", trace_from));
-    void'($value$plusargs("trace_to=%d", trace_to));
+  // TEST LIST
+  // Tests named in one +test list run in turn. Between two tests both domains are reset and the bench
+  // returns to its state at time 0, so that each test runs as it would alone.
+  function automatic void split_tests(string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        test_list.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic restart_bench();
+    int unsigned t;
+
+    // both domains into reset
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_live = 1'b0;
+    ring_tagging = 1'b0;
+    ring_tx.delete();
+    core_reset_assert(t);
+    ring_half_period_ns = 5.0;
+    repeat (2) @(posedge ring_clk);
+
+    // ingress, egress and prediction
+    accepted_count = 0;
+    last_trigger_at = 0;
+    trigger_seen = 1'b0;
+    stream_beats = 0;
+    sweeps_predicted = 0;
+    stall_edges = 0;
+    egress_count = 0;
+    ready_percent = 100;
+    ready_wait = 0;
+
+    // scripts and workload tables
+    script_tag.delete();
+    script_a.delete();
+    script_b.delete();
+    script_c.delete();
+    script_data.delete();
+    script_name.delete();
+    value_count = 0;
+    peer_count = 0;
+    workload_trigger.delete();
+    fp64_passes = 0;
+    foreach (model_lanes[e, k]) model_lanes[e][k] = '0;
+    pending_writes.delete();
+    latency_tracking = 1'b0;
+    worst_latency = 0;
+    matched_writes = 0;
+    logged_writes = 0;
+    measure_first = 32'h7FFF_FFFF;
+    measure_beats = 0;
+    fp64_first_offer = 0;
+    fp64_last_accept = 0;
+    fp64_sweeps = 0;
+
+    // ring reset and drain rate tests
+    copy_runs = 0;
+    copy_misses = 0;
+    copy_first_miss = "";
+    rate_live = 1'b0;
+    rate_beats = 0;
+    rate_first = 0;
+    rate_last = 0;
+    rate_accepts.delete();
+  endtask
+
+  task automatic run_test();
+    int unsigned start;
+    start = cycle;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0) random_state = 1;
     void'(next_random());
-    limit_ns = test_name == "workload" ? 120000.0 : 60000.0;
-    if (test_name == "ring_reset_copy") limit_ns = 200000.0;
-    fork
-      begin
-        #(limit_ns);
-        fail("watchdog");
-      end
-    join_none
+    deadline_ns = $realtime + (test_name == "workload" ? 120000.0 : 60000.0);
+    if (test_name == "ring_reset_copy") deadline_ns = $realtime + 200000.0;
+
     case (test_name)
       "workload": test_workload();
       "ring_reset_copy": test_ring_reset_copy();
@@ -1432,11 +1508,34 @@ module cre_tb;
       end
       default: fail("unknown test");
     endcase
+
+    // end of test
     wait_quiet();
     if (m_axis_tvalid !== 1'b0) fail("egress still valid at the end");
     if (pending_writes.size() != 0) fail("write-backs still pending at the end");
     $display("%s: %0d beats, %0d egress beats, %0d stream beats, %0d sweeps, %0d cycles", test_name,
-             accepted_count, egress_count, stream_beats, sweeps_predicted, cycle);
+             accepted_count, egress_count, stream_beats, sweeps_predicted, cycle - start);
+
+    // A failure found at the end is printed by the failure process, which also ends the run.
+    if (failed) wait (!failed);
+    $display("TEST PASS %s", test_name);
+  endtask
+
+  // MAIN
+  initial begin
+    string list;
+    list = test_name;
+    void'($value$plusargs("test=%s", list));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    split_tests(list);
+    foreach (test_list[i]) begin
+      test_index = i;
+      test_name = test_list[i];
+      if (i != 0) restart_bench();
+      run_test();
+    end
     $display("BENCH PASS");
     $finish;
   end
