@@ -227,10 +227,11 @@ module cre_tb;
   // GRANT PREDICTION
   // Beats are granted in order, one edge after acceptance at the earliest. A sweep takes the next 16
   // slots, word by word, starting with the bank that the triggering beat does not use. A grant whose
-  // read meets the write of another word in its bank (the grant three slots earlier) waits one edge,
-  // unless a grant on its own word in the last three slots forwards the data. s_axis_tready is low
-  // exactly while two accepted beats wait for their grants. A drain, clear or discarded beat restarts
-  // the prediction, which the case files only check once such a command has long finished.
+  // read meets the write of another word in its bank (the grant three edges earlier) waits one edge,
+  // and a sweep slot two, unless a grant on its own word in the last three edges forwards the data.
+  // s_axis_tready is low exactly while two accepted beats wait for their grants. A drain, clear or
+  // discarded beat restarts the prediction, which the case files only check once such a command has
+  // long finished.
   logic [31:0] core_range[8];
   int unsigned slot_edge[$];
   int slot_bank[$];
@@ -246,7 +247,7 @@ module cre_tb;
     last_slot = 0;
   endfunction
 
-  function automatic int unsigned take_slot(int unsigned earliest, int bank, int word);
+  function automatic int unsigned take_slot(int unsigned earliest, int bank, int word, bit sweep_slot);
     int unsigned grant;
     bit conflict;
     bit forwarded;
@@ -258,7 +259,7 @@ module cre_tb;
         if (slot_edge[i] + 3 == grant && slot_bank[i] == bank && slot_word[i] != word) conflict = 1'b1;
         if (slot_edge[i] + 3 >= grant && slot_bank[i] == bank && slot_word[i] == word) forwarded = 1'b1;
       end
-      if (conflict && !forwarded) grant++;
+      if (conflict && !forwarded) grant += sweep_slot ? 2 : 1;
     end while (conflict && !forwarded);
     slot_edge.push_back(grant);
     slot_bank.push_back(bank);
@@ -289,11 +290,11 @@ module cre_tb;
       return;
     end
     address = 32 * int'(range_value[4:0]) + offset;
-    predicted_grants.push_back(take_slot(at + 1, (address / 2) % 2, address / 4));
+    predicted_grants.push_back(take_slot(at + 1, (address / 2) % 2, address / 4, 1'b0));
     if (beat.mark & MARK_TRIGGER) begin
       first_bank = 1 - (address / 2) % 2;
       for (int slot = 0; slot < 16; slot++) begin
-        void'(take_slot(0, slot % 2 == 0 ? first_bank : 1 - first_bank, 8 * (address / 32) + slot / 2));
+        void'(take_slot(0, slot % 2 == 0 ? first_bank : 1 - first_bank, 8 * (address / 32) + slot / 2, 1'b1));
       end
     end
   endfunction
