@@ -129,10 +129,11 @@ class Script:
         self.lines.append("S %02x %02x" % (STATUS_STICKY, value))
 
     # BEATS
-    def beat(self, user, data, gap=0, stream=False):
+    def beat(self, user, data, gap=0, stream=False, checked=False):
         """One ingress beat. A stream beat is checked for stalls once three stream beats precede it, no
         drain, clear or unchecked sweep can still hold ingress, and the stream has no bank conflict of
-        its own, so that its schedule does not depend on how it started."""
+        its own, so that its schedule does not depend on how it started. A checked beat is checked
+        whatever precedes it, which suits beats behind FP64 drains and clears at full egress rate."""
         op = (user >> 19) & 7
         window = self.core.table[(user >> 16) & 7]
         offset = (user >> 6) & 0x3FF
@@ -158,7 +159,7 @@ class Script:
             self.recent = (self.recent + [place])[-3:]
         egress, sweep, _ = self.core.beat(user, data)
         mark = 0
-        if self.stream_length > 3 and self.settle <= 0:
+        if (self.stream_length > 3 and self.settle <= 0) or checked:
             mark |= MARK_STREAM
         if sweep is not None:
             mark |= MARK_TRIGGER
@@ -171,8 +172,8 @@ class Script:
             self.lines.append("E %06x %032x %d" % (beat.user, beat.data, beat.last))
         return egress, sweep
 
-    def fp64(self, window, offset, low, high=0, half=3, gap=0, stream=False):
-        return self.beat(m.s_user(m.OP_ACC_FP64, window, offset, half), low | (high << 64), gap, stream)
+    def fp64(self, window, offset, low, high=0, half=3, gap=0, stream=False, checked=False):
+        return self.beat(m.s_user(m.OP_ACC_FP64, window, offset, half), low | (high << 64), gap, stream, checked)
 
     def peer(self, window, offset, lanes, flags=0, gap=0, stream=False):
         """Both peer halves of one element from four lanes."""
@@ -1124,14 +1125,18 @@ def workload_case():
 
 # DRAIN RATE
 DRAIN_TRIALS = 12
+COMMAND_GAPS = (24, 40)                 # idle edges before the third command
 
 
 def drain_rate_case():
-    """FP64 drains of the whole store right behind one to four updates, one drain per label."""
+    """FP64 drains of the whole store right behind one to four updates, one drain per label. Then
+    drains and clears of one granule behind two others, with updates right behind them."""
     rng = random.Random(23)
     script = Script("drain_rate")
     script.label("config")
     script.window(7, m.Window(True, 32, 0, 0))
+    script.window(6, m.Window(True, 1, 3, 0))
+    script.window(5, m.Window(True, 1, 9, 0))
     script.commit()
 
     # the writes of pairs 2, 1 and 3 meet the first drain reads of their banks
@@ -1145,6 +1150,23 @@ def drain_rate_case():
         for pair in rng.sample(range(512), rng.randint(1, 4)):
             script.fp64(7, 2 * pair, random_value(rng, 0), random_value(rng, 0))
         script.drain(7)
+
+    # the third command reaches the ingress head at each edge from well before the end of the second
+    # to well after it; the updates ahead of the first can hold its reads
+    rng = random.Random(26)
+    trial = 0
+    for second in (script.drain, script.clear):
+        for third in (script.drain, script.clear):
+            for gap in range(COMMAND_GAPS[0], COMMAND_GAPS[1] + 1):
+                script.label("command%d" % trial)
+                trial += 1
+                for index, pair in enumerate(rng.sample(range(16), rng.randint(1, 3))):
+                    script.fp64(6, 2 * pair, random_value(rng, 0), random_value(rng, 0), gap=0 if index else 8)
+                script.drain(6)
+                second(6)
+                third(6, gap=gap)
+                for pair in range(6):
+                    script.fp64(5, 2 * pair, random_value(rng, 0), random_value(rng, 0), checked=True)
     return script
 
 

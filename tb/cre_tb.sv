@@ -226,12 +226,20 @@ module cre_tb;
 
   // GRANT PREDICTION
   // Beats are granted in order, one edge after acceptance at the earliest. A sweep takes the next 16
-  // slots, word by word, starting with the bank that the triggering beat does not use. A grant whose
-  // read meets the write of another word in its bank (the grant three edges earlier) waits one edge,
-  // and a sweep slot two, unless a grant on its own word in the last three edges forwards the data.
-  // s_axis_tready is low exactly while two accepted beats wait for their grants. A drain, clear or
-  // discarded beat restarts the prediction, which the case files only check once such a command has
-  // long finished.
+  // slots, word by word, starting with the bank that the triggering beat does not use. A drain or clear
+  // is granted in the slot of its first word and takes one slot per word of its window in ascending
+  // order. A grant whose read meets the write of another word in its bank (the grant three edges
+  // earlier) waits one edge, and a sweep or drain slot two, unless a grant on its own word in the last
+  // three edges forwards the data. A clear slot reads nothing and is never held. s_axis_tready is low
+  // exactly while two accepted beats wait for their grants.
+  //
+  // A peer drain, or an FP64 drain while the egress is held back, can also wait for room in the egress
+  // FIFO, whose size is not given at the ports. Such a drain, and a discarded beat, restarts the
+  // prediction, and the case files only check stalls once it has long finished.
+  localparam int HOLD_UPDATE = 1;                 // edges a held slot waits before it tries again
+  localparam int HOLD_SLOT = 2;
+  localparam int HOLD_NEVER = 0;
+
   logic [31:0] core_range[8];
   int unsigned slot_edge[$];
   int slot_bank[$];
@@ -247,10 +255,11 @@ module cre_tb;
     last_slot = 0;
   endfunction
 
-  function automatic int unsigned take_slot(int unsigned earliest, int bank, int word, bit sweep_slot);
+  function automatic int unsigned take_slot(int unsigned earliest, int bank, int word, int hold_edges);
     int unsigned grant;
     bit conflict;
     bit forwarded;
+    bit held;
     grant = earliest > last_slot + 1 ? earliest : last_slot + 1;
     do begin
       conflict = 1'b0;
@@ -259,8 +268,9 @@ module cre_tb;
         if (slot_edge[i] + 3 == grant && slot_bank[i] == bank && slot_word[i] != word) conflict = 1'b1;
         if (slot_edge[i] + 3 >= grant && slot_bank[i] == bank && slot_word[i] == word) forwarded = 1'b1;
       end
-      if (conflict && !forwarded) grant += sweep_slot ? 2 : 1;
-    end while (conflict && !forwarded);
+      held = conflict && !forwarded && hold_edges != HOLD_NEVER;
+      if (held) grant += hold_edges;
+    end while (held);
     slot_edge.push_back(grant);
     slot_bank.push_back(bank);
     slot_word.push_back(word);
@@ -273,6 +283,26 @@ module cre_tb;
     return grant;
   endfunction
 
+  function automatic void predict_command(int op, logic [31:0] range_value, int unsigned at);
+    int first_pair;
+    int last_pair;
+    int hold_edges;
+    int unsigned grant;
+    if (!range_value[31] || range_value[10:5] == 0 || range_value[10:5] > 32 || op == 4 ||
+        (op == 3 && (ready_percent != 100 || ready_wait != 0))) begin
+      reset_prediction();
+      return;
+    end
+    first_pair = 16 * int'(range_value[4:0]);
+    last_pair = 16 * (int'(range_value[4:0]) + int'(range_value[10:5])) - 1;
+    if (last_pair > 511) last_pair = 511;
+    hold_edges = op == 5 ? HOLD_NEVER : HOLD_SLOT;
+    for (int pair = first_pair; pair <= last_pair; pair++) begin
+      grant = take_slot(pair == first_pair ? at + 1 : 0, pair % 2, pair / 2, hold_edges);
+      if (pair == first_pair) predicted_grants.push_back(grant);
+    end
+  endfunction
+
   function automatic void predict_grant(beat_t beat, int unsigned at);
     logic [31:0] range_value;
     int op;
@@ -283,18 +313,22 @@ module cre_tb;
     offset = int'(beat.user[15:6]);
     if (op == 0) offset = offset & ~1;
     range_value = core_range[beat.user[18:16]];
-    if (op > 2 || !range_value[31] || range_value[10:5] == 0 || range_value[10:5] > 32 ||
+    if (op >= 3 && op <= 5) begin
+      predict_command(op, range_value, at);
+      return;
+    end
+    if (op > 5 || !range_value[31] || range_value[10:5] == 0 || range_value[10:5] > 32 ||
         offset / 32 >= int'(range_value[10:5]) ||
         int'(range_value[4:0]) + offset / 32 > 31) begin
       reset_prediction();
       return;
     end
     address = 32 * int'(range_value[4:0]) + offset;
-    predicted_grants.push_back(take_slot(at + 1, (address / 2) % 2, address / 4, 1'b0));
+    predicted_grants.push_back(take_slot(at + 1, (address / 2) % 2, address / 4, HOLD_UPDATE));
     if (beat.mark & MARK_TRIGGER) begin
       first_bank = 1 - (address / 2) % 2;
       for (int slot = 0; slot < 16; slot++) begin
-        void'(take_slot(0, slot % 2 == 0 ? first_bank : 1 - first_bank, 8 * (address / 32) + slot / 2, 1'b1));
+        void'(take_slot(0, slot % 2 == 0 ? first_bank : 1 - first_bank, 8 * (address / 32) + slot / 2, HOLD_SLOT));
       end
     end
   endfunction
@@ -1356,6 +1390,7 @@ module cre_tb;
   // DRAIN RATE
   // An FP64 drain of the whole store must send its 512 beats one a cycle. The bound leaves 8 edges for
   // the first drain reads, which the writes of up to four updates still in flight can each hold once.
+  // The command sections that follow are judged by the stall check of the beats behind them.
   localparam int DRAIN_SLACK = 8;
 
   bit rate_live = 1'b0;
@@ -1378,9 +1413,11 @@ module cre_tb;
     int unsigned misses;
     int unsigned span;
     int unsigned accept_span;
+    int unsigned commands;
     string first_miss;
     drains = 0;
     misses = 0;
+    commands = 0;
     first_miss = "";
     load_script("drain_rate");
     power_up();
@@ -1389,6 +1426,15 @@ module cre_tb;
 
     foreach (script_tag[i]) begin
       if (script_tag[i] != "K" || script_name[i] == "config") continue;
+
+      // a command behind two others
+      if (script_name[i].substr(0, 6) == "command") begin
+        run_script(script_name[i]);
+        wait_quiet();
+        commands++;
+        continue;
+      end
+
       rate_beats = 0;
       rate_accepts.delete();
       rate_live = 1'b1;
@@ -1415,6 +1461,9 @@ module cre_tb;
       fail($sformatf("%0d of %0d FP64 drains took more than %0d edges for %0d beats; first %s", misses, drains,
                      PAIRS + DRAIN_SLACK, PAIRS, first_miss));
     end
+    $display("drain_rate: %0d commands behind two others, %0d stream beats checked behind them", commands,
+             stream_beats);
+    if (commands == 0 || stream_beats == 0) fail("no command section checked");
   endtask
 
   // TEST LIST
