@@ -43,7 +43,8 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=hazards",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=ring_reset_copy,drain_rate"
     ]
   },
   "spec": "doc/spec.rst",

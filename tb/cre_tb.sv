@@ -3,6 +3,8 @@ module cre_tb;
   import fakeram_256x128_pkg::*;
 
   // TEST SELECTION
+  string test_list[$];
+  int test_index = 0;
   string test_name = "workload";
   int unsigned seed = 1;
   real period_ns = 0.909;
@@ -89,9 +91,13 @@ module cre_tb;
     end
   end
 
+  // Ring half periods are kept to multiples of 10 ps, so every ring edge stays 2 ps off the 5 ps grid
+  // of the clk edges and never shares a time step with one.
+  real ring_half_period_ns = 5.0;
+
   initial begin
     #3.217;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever #(ring_half_period_ns) ring_clk = ~ring_clk;
   end
 
   int unsigned cycle = 0;
@@ -114,7 +120,18 @@ module cre_tb;
   initial begin
     wait (failed);
     $display("BENCH FAIL %s: %s", test_name, fail_reason);
+    for (int i = test_index + 1; i < test_list.size(); i++) $display("TEST NOT RUN %s", test_list[i]);
     $finish;
+  end
+
+  // Each test sets its own deadline.
+  real deadline_ns = 120000.0;
+
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime >= deadline_ns) fail("watchdog");
+    end
   end
 
   int unsigned random_state = 32'h1234_5678;
@@ -209,11 +226,20 @@ module cre_tb;
 
   // GRANT PREDICTION
   // Beats are granted in order, one edge after acceptance at the earliest. A sweep takes the next 16
-  // slots, word by word, starting with the bank that the triggering beat does not use. A grant whose
-  // read meets the write of another word in its bank (the grant three slots earlier) waits one edge,
-  // unless a grant on its own word in the last three slots forwards the data. s_axis_tready is low
-  // exactly while two accepted beats wait for their grants. A drain, clear or discarded beat restarts
-  // the prediction, which the case files only check once such a command has long finished.
+  // slots, word by word, starting with the bank that the triggering beat does not use. A drain or clear
+  // is granted in the slot of its first word and takes one slot per word of its window in ascending
+  // order. A grant whose read meets the write of another word in its bank (the grant three edges
+  // earlier) waits one edge, and a sweep or drain slot two, unless a grant on its own word in the last
+  // three edges forwards the data. A clear slot reads nothing and is never held. s_axis_tready is low
+  // exactly while two accepted beats wait for their grants.
+  //
+  // A peer drain, or an FP64 drain while the egress is held back, can also wait for room in the egress
+  // FIFO, whose size is not given at the ports. Such a drain, and a discarded beat, restarts the
+  // prediction, and the case files only check stalls once it has long finished.
+  localparam int HOLD_UPDATE = 1;                 // edges a held slot waits before it tries again
+  localparam int HOLD_SLOT = 2;
+  localparam int HOLD_NEVER = 0;
+
   logic [31:0] core_range[8];
   int unsigned slot_edge[$];
   int slot_bank[$];
@@ -229,10 +255,11 @@ module cre_tb;
     last_slot = 0;
   endfunction
 
-  function automatic int unsigned take_slot(int unsigned earliest, int bank, int word);
+  function automatic int unsigned take_slot(int unsigned earliest, int bank, int word, int hold_edges);
     int unsigned grant;
     bit conflict;
     bit forwarded;
+    bit held;
     grant = earliest > last_slot + 1 ? earliest : last_slot + 1;
     do begin
       conflict = 1'b0;
@@ -241,8 +268,9 @@ module cre_tb;
         if (slot_edge[i] + 3 == grant && slot_bank[i] == bank && slot_word[i] != word) conflict = 1'b1;
         if (slot_edge[i] + 3 >= grant && slot_bank[i] == bank && slot_word[i] == word) forwarded = 1'b1;
       end
-      if (conflict && !forwarded) grant++;
-    end while (conflict && !forwarded);
+      held = conflict && !forwarded && hold_edges != HOLD_NEVER;
+      if (held) grant += hold_edges;
+    end while (held);
     slot_edge.push_back(grant);
     slot_bank.push_back(bank);
     slot_word.push_back(word);
@@ -255,6 +283,26 @@ module cre_tb;
     return grant;
   endfunction
 
+  function automatic void predict_command(int op, logic [31:0] range_value, int unsigned at);
+    int first_pair;
+    int last_pair;
+    int hold_edges;
+    int unsigned grant;
+    if (!range_value[31] || range_value[10:5] == 0 || range_value[10:5] > 32 || op == 4 ||
+        (op == 3 && (ready_percent != 100 || ready_wait != 0))) begin
+      reset_prediction();
+      return;
+    end
+    first_pair = 16 * int'(range_value[4:0]);
+    last_pair = 16 * (int'(range_value[4:0]) + int'(range_value[10:5])) - 1;
+    if (last_pair > 511) last_pair = 511;
+    hold_edges = op == 5 ? HOLD_NEVER : HOLD_SLOT;
+    for (int pair = first_pair; pair <= last_pair; pair++) begin
+      grant = take_slot(pair == first_pair ? at + 1 : 0, pair % 2, pair / 2, hold_edges);
+      if (pair == first_pair) predicted_grants.push_back(grant);
+    end
+  endfunction
+
   function automatic void predict_grant(beat_t beat, int unsigned at);
     logic [31:0] range_value;
     int op;
@@ -265,18 +313,22 @@ module cre_tb;
     offset = int'(beat.user[15:6]);
     if (op == 0) offset = offset & ~1;
     range_value = core_range[beat.user[18:16]];
-    if (op > 2 || !range_value[31] || range_value[10:5] == 0 || range_value[10:5] > 32 ||
+    if (op >= 3 && op <= 5) begin
+      predict_command(op, range_value, at);
+      return;
+    end
+    if (op > 5 || !range_value[31] || range_value[10:5] == 0 || range_value[10:5] > 32 ||
         offset / 32 >= int'(range_value[10:5]) ||
         int'(range_value[4:0]) + offset / 32 > 31) begin
       reset_prediction();
       return;
     end
     address = 32 * int'(range_value[4:0]) + offset;
-    predicted_grants.push_back(take_slot(at + 1, (address / 2) % 2, address / 4));
+    predicted_grants.push_back(take_slot(at + 1, (address / 2) % 2, address / 4, HOLD_UPDATE));
     if (beat.mark & MARK_TRIGGER) begin
       first_bank = 1 - (address / 2) % 2;
       for (int slot = 0; slot < 16; slot++) begin
-        void'(take_slot(0, slot % 2 == 0 ? first_bank : 1 - first_bank, 8 * (address / 32) + slot / 2));
+        void'(take_slot(0, slot % 2 == 0 ? first_bank : 1 - first_bank, 8 * (address / 32) + slot / 2, HOLD_SLOT));
       end
     end
   endfunction
@@ -1214,25 +1266,291 @@ module cre_tb;
     write_window(4, 32'h0, 32'h0);
   endtask
 
-  // MAIN
-  initial begin
-    real limit_ns;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("trace_from=%d", trace_from));
-    void'($value$plusargs("trace_to=%d", trace_to));
+  // RING RESET AFTER THE RELOAD COPY
+  // Each trial commits window 0, resets the core and pulls ring_rst_n low for one ring cycle, so that
+  // the synchronized ring reset acts at a single ring edge shortly after the core's reload copy. The
+  // reload request is up before rst_n rises, so the copy comes at the third clk edge after the rise,
+  // and both pins are placed from the port timing alone.
+  real copy_ring_periods_ns[3] = '{10.0, 33.6, 182.0};
+  int copy_trials[3] = '{6, 6, 3};               // ring edge offsets per ring period
+  int unsigned copy_runs = 0;
+  int unsigned copy_misses = 0;
+  string copy_first_miss = "";
+
+  task automatic set_ring_period(input real period);
+    ring_half_period_ns = period / 2.0;
+    repeat (2) @(posedge ring_clk);
+  endtask
+
+  // The ring reset acts at the fourth ring edge after start. The core copy lands on the last clk edge
+  // at least offset_ns before it, three edges after the one that core_reset_release waits for.
+  task automatic resets_around_copy(input real offset_ns, output real copy_ns, output real ring_edge_ns);
+    real ring_period;
+    real clk_period;
+    real start;
+    int unsigned t;
+    int unsigned u;
+    ring_period = 2.0 * ring_half_period_ns;
+    core_reset_assert(t);
+    repeat (3) @(posedge ring_clk);
+    @(posedge clk);
+    start = $realtime;
+    @(posedge clk);
+    clk_period = $realtime - start;
+
+    @(posedge ring_clk);
+    ring_edge_ns = $realtime + 4.0 * ring_period;
+    fork
+      begin
+        repeat (2) @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        @(posedge clk);
+        while ($realtime + 5.0 * clk_period <= ring_edge_ns - offset_ns) @(posedge clk);
+        core_reset_release(1'b0, u);
+        while (cycle != u + 2) @(negedge clk);
+        @(posedge clk);
+        copy_ns = $realtime;
+      end
+    join
+  endtask
+
+  task automatic ring_reset_copy_trial(input real offset_ns, input bit check_registers);
+    real copy_ns;
+    real ring_edge_ns;
+    real ring_period;
+    logic [31:0] status;
+    int unsigned expected;
+    int unsigned missing;
+    int unsigned start;
+    string what;
+
+    // committed table, then both resets
+    run_script("config");
+    resets_around_copy(offset_ns, copy_ns, ring_edge_ns);
+    clear_shadow();
+    ring_period = 2.0 * ring_half_period_ns;
+    what = $sformatf("ring %0.1f ns, ring reset %0.1f clk periods after the reload copy", ring_period,
+                     (ring_edge_ns - copy_ns) / period_ns);
+    if (ring_edge_ns < copy_ns || ring_edge_ns - copy_ns >= ring_period) begin
+      fail({what, ": ring reset placed outside the first ring cycle after the copy"});
+    end
+
+    // traffic on the copied table
+    wait_ready();
+    repeat (8) @(posedge ring_clk);
+    run_script("traffic");
+    expected = expected_queue.size();
+    start = cycle;
+    while ((ingress_queue.size() != 0 || offering || expected_queue.size() != 0) && cycle - start < 1000) begin
+      @(posedge clk);
+    end
+    missing = expected_queue.size();
+    expected_queue.delete();
+
+    // status and registers over the ring
+    ring_read(REG_STATUS, status);
+    if (check_registers) check_window_registers("after a ring reset behind the reload copy");
+    $display("ring_reset_copy: %s: STATUS %02h, %0d of %0d drain beats", what, status, expected - missing, expected);
+    copy_runs++;
+    if (missing != 0 || status !== 32'h0000_0002) begin
+      if (copy_misses == 0) begin
+        copy_first_miss = $sformatf("%s: STATUS %02h, expected 02, %0d of %0d drain beats missing", what, status,
+                                    missing, expected);
+      end
+      copy_misses++;
+    end
+  endtask
+
+  task automatic test_ring_reset_copy();
+    real offset_ns;
+    load_script("ring_reset_copy");
+    power_up();
+    foreach (copy_ring_periods_ns[p]) begin
+      set_ring_period(copy_ring_periods_ns[p]);
+      for (int trial = 0; trial < copy_trials[p]; trial++) begin
+        offset_ns = trial * (copy_ring_periods_ns[p] - 1.5 * period_ns) / (copy_trials[p] - 1);
+        ring_reset_copy_trial(offset_ns, p == 0 && trial == 0);
+      end
+    end
+    if (copy_misses != 0) begin
+      fail($sformatf("%0d of %0d ring resets behind the reload copy lost the table; first at %s", copy_misses,
+                     copy_runs, copy_first_miss));
+    end
+
+    // the next commit brings synced back
+    set_ring_period(10.0);
+    run_script("config");
+    run_script("traffic");
+  endtask
+
+  // DRAIN RATE
+  // An FP64 drain of the whole store must send its 512 beats one a cycle. The bound leaves 8 edges for
+  // the first drain reads, which the writes of up to four updates still in flight can each hold once.
+  // The command sections that follow are judged by the stall check of the beats behind them.
+  localparam int DRAIN_SLACK = 8;
+
+  bit rate_live = 1'b0;
+  int unsigned rate_beats = 0;
+  int unsigned rate_first = 0;
+  int unsigned rate_last = 0;
+  int unsigned rate_accepts[$];
+
+  always @(posedge clk) begin
+    if (rate_live && m_axis_tvalid === 1'b1 && m_axis_tready) begin
+      if (rate_beats == 0) rate_first = cycle;
+      rate_last = cycle;
+      rate_beats++;
+    end
+    if (rate_live && s_axis_tvalid && s_axis_tready === 1'b1) rate_accepts.push_back(cycle);
+  end
+
+  task automatic test_drain_rate();
+    int unsigned drains;
+    int unsigned misses;
+    int unsigned span;
+    int unsigned accept_span;
+    int unsigned commands;
+    string first_miss;
+    drains = 0;
+    misses = 0;
+    commands = 0;
+    first_miss = "";
+    load_script("drain_rate");
+    power_up();
+    run_script("config");
+    wait_quiet();
+
+    foreach (script_tag[i]) begin
+      if (script_tag[i] != "K" || script_name[i] == "config") continue;
+
+      // a command behind two others
+      if (script_name[i].substr(0, 6) == "command") begin
+        run_script(script_name[i]);
+        wait_quiet();
+        commands++;
+        continue;
+      end
+
+      rate_beats = 0;
+      rate_accepts.delete();
+      rate_live = 1'b1;
+      run_script(script_name[i]);
+      wait_quiet();
+      rate_live = 1'b0;
+
+      // beats and edges of this drain
+      span = rate_last - rate_first + 1;
+      accept_span = rate_accepts[rate_accepts.size() - 1] - rate_accepts[0] + 1;
+      $display("drain_rate: %s: update beats %0d, accepted with the drain over %0d edges, %0d beats in %0d edges",
+               script_name[i], rate_accepts.size() - 1, accept_span, rate_beats, span);
+      if (rate_beats != PAIRS) fail($sformatf("%s: %0d egress beats, expected %0d", script_name[i], rate_beats, PAIRS));
+      if (drains == 0 && accept_span != rate_accepts.size()) begin
+        fail($sformatf("%s: beats not accepted on consecutive edges", script_name[i]));
+      end
+      if (span > PAIRS + DRAIN_SLACK) begin
+        if (misses == 0) first_miss = $sformatf("%s, %0d beats in %0d edges", script_name[i], rate_beats, span);
+        misses++;
+      end
+      drains++;
+    end
+    if (misses != 0) begin
+      fail($sformatf("%0d of %0d FP64 drains took more than %0d edges for %0d beats; first %s", misses, drains,
+                     PAIRS + DRAIN_SLACK, PAIRS, first_miss));
+    end
+    $display("drain_rate: %0d commands behind two others, %0d stream beats checked behind them", commands,
+             stream_beats);
+    if (commands == 0 || stream_beats == 0) fail("no command section checked");
+  endtask
+
+  // TEST LIST
+  // Tests named in one +test list run in turn. Between two tests both domains are reset and the bench
+  // returns to its state at time 0, so that each test runs as it would alone.
+  function automatic void split_tests(string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        test_list.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic restart_bench();
+    int unsigned t;
+
+    // both domains into reset
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_live = 1'b0;
+    ring_tagging = 1'b0;
+    ring_tx.delete();
+    core_reset_assert(t);
+    ring_half_period_ns = 5.0;
+    repeat (2) @(posedge ring_clk);
+
+    // ingress, egress and prediction
+    accepted_count = 0;
+    last_trigger_at = 0;
+    trigger_seen = 1'b0;
+    stream_beats = 0;
+    sweeps_predicted = 0;
+    stall_edges = 0;
+    egress_count = 0;
+    ready_percent = 100;
+    ready_wait = 0;
+
+    // scripts and workload tables
+    script_tag.delete();
+    script_a.delete();
+    script_b.delete();
+    script_c.delete();
+    script_data.delete();
+    script_name.delete();
+    value_count = 0;
+    peer_count = 0;
+    workload_trigger.delete();
+    fp64_passes = 0;
+    foreach (model_lanes[e, k]) model_lanes[e][k] = '0;
+    pending_writes.delete();
+    latency_tracking = 1'b0;
+    worst_latency = 0;
+    matched_writes = 0;
+    logged_writes = 0;
+    measure_first = 32'h7FFF_FFFF;
+    measure_beats = 0;
+    fp64_first_offer = 0;
+    fp64_last_accept = 0;
+    fp64_sweeps = 0;
+
+    // ring reset and drain rate tests
+    copy_runs = 0;
+    copy_misses = 0;
+    copy_first_miss = "";
+    rate_live = 1'b0;
+    rate_beats = 0;
+    rate_first = 0;
+    rate_last = 0;
+    rate_accepts.delete();
+  endtask
+
+  task automatic run_test();
+    int unsigned start;
+    start = cycle;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0) random_state = 1;
     void'(next_random());
-    limit_ns = test_name == "workload" ? 120000.0 : 60000.0;
-    fork
-      begin
-        #(limit_ns);
-        fail("watchdog");
-      end
-    join_none
+    deadline_ns = $realtime + (test_name == "workload" ? 120000.0 : 60000.0);
+    if (test_name == "ring_reset_copy") deadline_ns = $realtime + 200000.0;
+
     case (test_name)
       "workload": test_workload();
+      "ring_reset_copy": test_ring_reset_copy();
+      "drain_rate": test_drain_rate();
       "bypass", "peer", "specials", "sweep", "backpressure", "core_reset", "ring_reset", "ring", "hazards", "random": begin
         load_script(test_name);
         power_up();
@@ -1240,11 +1558,34 @@ module cre_tb;
       end
       default: fail("unknown test");
     endcase
+
+    // end of test
     wait_quiet();
     if (m_axis_tvalid !== 1'b0) fail("egress still valid at the end");
     if (pending_writes.size() != 0) fail("write-backs still pending at the end");
     $display("%s: %0d beats, %0d egress beats, %0d stream beats, %0d sweeps, %0d cycles", test_name,
-             accepted_count, egress_count, stream_beats, sweeps_predicted, cycle);
+             accepted_count, egress_count, stream_beats, sweeps_predicted, cycle - start);
+
+    // A failure found at the end is printed by the failure process, which also ends the run.
+    if (failed) wait (!failed);
+    $display("TEST PASS %s", test_name);
+  endtask
+
+  // MAIN
+  initial begin
+    string list;
+    list = test_name;
+    void'($value$plusargs("test=%s", list));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    split_tests(list);
+    foreach (test_list[i]) begin
+      test_index = i;
+      test_name = test_list[i];
+      if (i != 0) restart_bench();
+      run_test();
+    end
     $display("BENCH PASS");
     $finish;
   end
