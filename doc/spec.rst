@@ -462,7 +462,7 @@ After the build a balancing pass (flow/clock_balance.tcl) times the tree with bo
 
 - An early node gets a ``BUFx2`` ahead of its input, about 18 ps at SS and 8 ps at FF.
 - A late node gets a faster cell: first the SLVT flavour of the same outline, then the next size up (``BUFx4``, ``BUFx6f``, ``BUFx12f``; ``ICGx1`` to ``ICGx4``), which the detailed placement that follows makes legal.
-- In the first three rounds, a late node with no faster cell left is driven from its parent's input, so that the parent's stage leaves its path.
+- In the first five rounds, a late node with no faster cell left is driven from its parent's input, so that the parent's stage leaves its path. The parent's input net has a longer wire and more load, so a skip can leave the node later than before. The next round then undoes that skip, and the node is not skipped again.
 
 The target is first the mean arrival. After the rounds with skipped levels the target moves up to the latest branch left, less the window, and later rounds only add delay buffers or faster cells, which settles within twelve rounds.
 
