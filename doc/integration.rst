@@ -249,7 +249,7 @@ The timing models are written with the ports undriven, so that the top counts it
 
 The SRAMs have no layout in the kit. The GDS holds each as an empty cell of its name, and the NIC top merges the SRAM layout. Sign-off's DRC and LVS took them as black boxes, checking their pins and the block's metal against their abstracts.
 
-The project's view check (``make check-views``) reads the views back as the NIC top would. It reads the abstract with a copy of the kit's technology LEF that defines the OVERLAP layer, and checks the macro's class, size, L outline and pins. It reads each timing model and compares its pins with the abstract's. It then times the final netlist with the SPEF and each of the six SDC files at its own corner, one session each. Each file's first line must name its mode and corner. With the ``func`` files the worst setup slack must equal that of the corner's boundary report within 0.5 ps. With the ``shift`` files every scan input of the 13,744 scan flops must have a setup and a hold check, and the check counts those without one. In both modes the worst setup and hold slack must not be negative. ``make check-views-fault`` shows the check failing on an abstract with a pin removed, on constraints with a changed input budget, on release 1.0's ``shift`` constraints (2,685 of 13,744 scan stages timed on the R07 and R10 views) and on ``shift`` constraints without the ring gates' exception of `Scan`_.
+The project's view check (``make check-views``) reads the views back as the NIC top would. It reads the abstract with a copy of the kit's technology LEF that defines the OVERLAP layer, and checks the macro's class, size, L outline and pins. It reads each timing model and compares its pins with the abstract's. It then times the final netlist with the SPEF and each of the six SDC files at its own corner, one session each. Each file's first line must name its mode and corner. With the ``func`` files the worst setup slack must equal that of the corner's boundary report within 0.5 ps. With the ``shift`` files every scan input of the 13,748 scan flops must have a setup and a hold check, and the check counts those without one. Every clock gate must be clocked by ``clk`` or ``ring_clk``, and every gate on ``clk`` must have a setup and a hold check on ``SE``. In both modes the worst setup and hold slack must not be negative. ``make check-views-fault`` shows the check failing on an abstract with a pin removed, on constraints with a changed input budget, on release 1.0's ``shift`` constraints (2,685 of 13,744 scan stages timed on the R07 and R10 views), on ``shift`` constraints without the ring gates' exception of `Scan`_, and on release 1.2's ``shift`` constraints, which also disabled the check on the table gate of ``clk``.
 
 Clock and reset
 ~~~~~~~~~~~~~~~
@@ -400,7 +400,7 @@ Scan is inserted by the flow. Every flip-flop is swapped for its scan twin after
 
 - Capture is not constrained by a mode of its own. At the 10 ns test clock the ``func`` paths inside each clock domain have more than 9 ns of margin, but the paths between ``clk`` and ``ring_clk`` are timed only as bounded crossings. Patterns must therefore pulse the two clocks in separate capture cycles, or mask the flops that receive a crossing.
 - ``rst_n`` and ``ring_rst_n`` feed only the first flop of their synchronizers, which are scan flops on the chains. During shift their value does not matter, and in capture they are ordinary inputs.
-- The ``shift`` SDC holds the ``SE`` pin of each of the 13,744 scan flops at 1, not the ``scan_en`` port. Held at the port, the constant also reached the 130 clock gates' ``SE`` pins, and OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at 1, so in release 1.0 the written ``shift`` SDC left the registers behind the gates without a clock: read on the final netlist, it timed 2,691 of the 13,744 scan stages (2,685 on the R07 views). The ``shift`` SDC of release 1.1 times all 13,744 scan stages at SS, TT and FF (run R07, view check), with worst ``shift`` hold of +18.5, +13.1 and +8.0 ps; release 1.2's does too (run R10), with +9.2, +10.4 and +8.0 ps.
+- The ``shift`` SDC holds the ``SE`` pin of each of the 13,748 scan flops at 1, not the ``scan_en`` port. Held at the port, the constant also reached the 130 clock gates' ``SE`` pins, and OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at 1, so in release 1.0 the written ``shift`` SDC left the registers behind the gates without a clock: read on the final netlist, it timed 2,691 of the 13,744 scan stages (2,685 on the R07 views). The ``shift`` SDC of release 1.1 times all 13,744 scan stages at SS, TT and FF (run R07, view check), with worst ``shift`` hold of +18.5, +13.1 and +8.0 ps; release 1.2's does too (run R10), with +9.2, +10.4 and +8.0 ps.
 - The clock gates keep ``scan_en`` as a free input, as the tester drives it. The 113 gates of ``clk``, the ring node's table gate among them, time it as data against its 4 ns port budget, setup and hold. The 17 gates of ``ring_clk`` in the ring node would see it as a crossing from ``clk`` that starts 4 ns into the period, against the crossings' bound of 909 ps, although ``scan_en`` stays high through the shift and changes only with both clocks stopped. Their check of ``SE`` against ``CLK`` is therefore disabled in ``shift`` mode (``set_disable_timing``), with the reason in the SDC. The NIC top's own ``shift`` constraints need the same treatment or the case analysis on the flop pins.
 - Sign-off's ``shift`` mode was not short of stages in release 1.0. Its own reports of the R06 database (``timing/shift/CORNER/sta.tsv`` of the ``make signoff`` run in R06's second clone) list setup and hold slack at all 13,744 scan inputs, 13,543 data inputs and 130 clock-gate enables at each corner, the same endpoints as in ``func`` mode, because sign-off times registers behind such gates itself. The gap was in the written SDC that the NIC top reads with OpenSTA.
 - The SRAMs are not on the chains and have no built-in self-test. Nothing here tests them, so a memory test must be planned at the NIC top.
