@@ -22,6 +22,13 @@ foreach corner $corners {
 }
 
 set trim_window 6.0
+# The flag store's read registers capture from read_address. On R11's
+# placement its registers sit in a late leaf group (363 ps at SS against
+# 319 ps at the read registers), and the routed repair left that path at
+# -6.9 ps with every data cell already SLVT. The trim therefore aims the read
+# registers 25 ps late instead of the balancing pass's 10; their outgoing
+# paths have over 600 ps of setup, and the hold stage follows.
+set ::balance_offset(u_flags.read_clk) 25.0
 # The target lies under the mean arrival, so that the trim lowers the mean
 # insertion delay as well: release 1.1's routed mean at FF was 213.7 ps, and
 # the first tree of release 1.2 routed at 216.2 ps before the trim. 10 ps
