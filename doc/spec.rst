@@ -288,15 +288,15 @@ Utilization (cells and macros over the L) starts at 53% and fixes the outline. T
     H = sqrt(35,350 / 1.23) = 169.5 um,  W = 254.3 um
     notch = 101.7 um x 76.3 um,  bottom strip = 0.55 H = 93.2 um
 
-The plan first estimated about 50,000 instances. The first synthesis with ``LANES`` = 4 gave 61,734 instances (run R01), and the frozen RTL gives 70,078 standard cells. The estimate left out registers that the function needs: the egress FIFO (2,432 flip-flops), the normalizer pipelines (1,307) and the slices' six 128-bit registers (3,072), with the muxes and adders around them. The RTL changes up to the freeze account for the rest of the growth. The function stays as it is, and the plan is about 70,000 cells, against the limits' ceiling of 100,000.
+The plan first estimated about 50,000 instances. The first synthesis with ``LANES`` = 4 gave 61,734 instances (run R01), and the RTL of release 1.3 gives 70,088 standard cells (run R11). The estimate left out registers that the function needs: the egress FIFO (2,432 flip-flops), the normalizer pipelines (1,307) and the slices' six 128-bit registers (3,072), with the muxes and adders around them. The RTL changes up to the freeze account for the rest of the growth. The function stays as it is, and the plan is about 70,000 cells, against the limits' ceiling of 100,000.
 
-These outline figures were the pre-synthesis estimate. The frozen RTL synthesizes to 13,744 flip-flops and 10,285 um^2 of cells at scan-flop area (run R04), so the outline at RTL freeze is::
+These outline figures were the pre-synthesis estimate. The RTL frozen for release 1.0 synthesized to 13,744 flip-flops and 10,285 um^2 of cells at scan-flop area (run R04), so the outline at RTL freeze is::
 
     L area = (11,236 + 10,285) / 0.53 = 40,605 um^2
     H = sqrt(40,605 / 1.23) = 181.69 um, snapped to the row grid at 181.98 um,  W = 273.02 um
     notch from x = 163.73 um and y = 99.90 um,  bottom strip = 99.90 um
 
-The L utilization at the floorplan is then 52.9%, and the bottom strip holds the 84 um macros with 15.9 um to spare. The outline was frozen at these figures with the RTL, because the NIC top reserves the die, the notch and the pins. flow/floorplan.tcl sets them as fixed numbers and prints the L utilization that the current netlist gives at the frozen outline, so an ECO or a tool update moves the utilization and never the outline.
+The L utilization at the floorplan is then 52.9% (52.88% in run R11, whose RTL has four more flip-flops), and the bottom strip holds the 84 um macros with 15.9 um to spare. The outline was frozen at these figures with the RTL, because the NIC top reserves the die, the notch and the pins. flow/floorplan.tcl sets them as fixed numbers and prints the L utilization that the current netlist gives at the frozen outline, so an ECO or a tool update moves the utilization and never the outline.
 
 .. list-table::
    :header-rows: 1
