@@ -223,7 +223,7 @@ Views
      - the chain order, flop by flop
      - ``shift``
 
-The corners are those of the kit's libraries. RVT cells come from the routed hold repair, which slows cells on short paths, and from the routed clock trim, which slows early clock subtrees (223 RVT instances in run R10). The kit ships two copies of the fast RVT ``SIMPLE`` library (``_211120`` and ``_250407``) with the same content, and the flow reads the first. The SRAM has one typical view, which serves every corner with the derate given under `Estimates and what was not checked`_.
+The corners are those of the kit's libraries. RVT cells come from the routed hold repair, which slows cells on short paths, and from the routed clock trim, which slows early clock subtrees (195 RVT instances in run R11). The kit ships two copies of the fast RVT ``SIMPLE`` library (``_211120`` and ``_250407``) with the same content, and the flow reads the first. The SRAM has one typical view, which serves every corner with the derate given under `Estimates and what was not checked`_.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +254,7 @@ The project's view check (``make check-views``) reads the views back as the NIC 
 Clock and reset
 ~~~~~~~~~~~~~~~
 
-The requirements are those of `Clocks and resets`_. The NIC top balances its clock tree against the block's own insertion delay. The table gives the mean clock arrival over the block's registers in release 1.2 (run R10, on the final database with its extraction, mid arrivals with the 5% derates, from the project's tree report and equal to sign-off's ``clock_arrival`` figures), against which the port budgets are counted. Release 1.2's tree moved them from release 1.1's (run R07: 338, 258 and 214 ps for ``clk``), so a top balanced to release 1.1 must move its own tree by the difference. Sign-off holds every port register within 45 ps of the mean, and the worst lies 21.6 ps away (``clk``, SS).
+The requirements are those of `Clocks and resets`_. The NIC top balances its clock tree against the block's own insertion delay. The table gives the mean clock arrival over the block's registers in release 1.3 (run R11, on the final database with its extraction, mid arrivals with the 5% derates, from the project's tree report and equal to sign-off's ``clock_arrival`` figures), against which the port budgets are counted. Release 1.3 is a new layout, and its ``clk`` arrives later than release 1.2's (run R10: 320.6, 250.0 and 213.1 ps) and release 1.1's (run R07: 338, 258 and 214 ps), so a top balanced to either must move its own tree by the difference. Sign-off holds every port register within 45 ps of the mean and the worst lies 21.8 ps away (``clk``, SS, run R11).
 
 .. list-table::
    :header-rows: 1
@@ -263,27 +263,27 @@ The requirements are those of `Clocks and resets`_. The NIC top balances its clo
      - SS
      - TT
      - FF
-   * - ``clk``, 13,276 registers, mean
-     - 320.6 ps
-     - 250.0 ps
-     - 213.1 ps
+   * - ``clk``, 13,278 registers, mean
+     - 338.6 ps
+     - 264.8 ps
+     - 226.5 ps
    * - ``clk``, registers, earliest to latest
-     - 305.2 to 342.2 ps
-     - 240.6 to 270.8 ps
-     - 200.4 to 235.3 ps
+     - 323.7 to 364.9 ps
+     - 254.5 to 280.7 ps
+     - 215.2 to 248.5 ps
    * - ``clk``, eight SRAM clock pins, mean
-     - 319.3 ps
-     - 247.6 ps
-     - 209.5 ps
-   * - ``ring_clk``, 468 registers, mean
-     - 171.7 ps
-     - 127.1 ps
-     - 101.9 ps
+     - 340.2 ps
+     - 264.2 ps
+     - 223.3 ps
+   * - ``ring_clk``, 470 registers, mean
+     - 173.3 ps
+     - 128.4 ps
+     - 103.1 ps
 
 Boundary margins
 ~~~~~~~~~~~~~~~~
 
-The table gives the worst slack of each port group in ``func`` mode, with the budgets of `Ports and budgets`_ and the port environment stated there (run R10, views stage, one corner loaded at a time). The whole block's worst paths are listed for comparison; their slacks equal sign-off's figures of the release run at each corner.
+The table gives the worst slack of each port group in ``func`` mode, with the budgets of `Ports and budgets`_ and the port environment stated there (run R11, views stage, one corner loaded at a time). The whole block's worst paths are listed for comparison; their slacks equal sign-off's figures of the release run at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -297,75 +297,75 @@ The table gives the worst slack of each port group in ``func`` mode, with the bu
      - Hold TT
      - Hold FF
    * - ``s_axis_*`` inputs
-     - 35.0 ps
-     - 167.7 ps
-     - 245.3 ps
-     - 38.5 ps
-     - 21.6 ps
-     - 9.2 ps
+     - 56.5 ps
+     - 183.3 ps
+     - 252.9 ps
+     - 46.0 ps
+     - 27.3 ps
+     - 10.4 ps
    * - ``s_axis_tready``
-     - 295.9 ps
-     - 356.0 ps
-     - 389.2 ps
-     - 129.5 ps
-     - 86.6 ps
-     - 63.3 ps
+     - 264.5 ps
+     - 339.1 ps
+     - 381.4 ps
+     - 119.2 ps
+     - 77.5 ps
+     - 55.4 ps
    * - ``m_axis_*`` outputs
-     - 109.0 ps
-     - 205.6 ps
-     - 258.3 ps
-     - 99.9 ps
-     - 65.8 ps
-     - 46.6 ps
+     - 71.3 ps
+     - 191.2 ps
+     - 256.5 ps
+     - 85.4 ps
+     - 53.9 ps
+     - 37.2 ps
    * - ``m_axis_tready``
-     - 38.6 ps
-     - 177.9 ps
-     - 254.2 ps
-     - 34.2 ps
-     - 20.5 ps
-     - 11.6 ps
+     - 48.4 ps
+     - 181.3 ps
+     - 253.6 ps
+     - 44.1 ps
+     - 29.6 ps
+     - 21.0 ps
    * - ``ring_in_*``
-     - 4,795.8 ps
-     - 4,990.3 ps
-     - 5,093.9 ps
-     - 30.7 ps
-     - 19.3 ps
-     - 10.3 ps
+     - 4,773.5 ps
+     - 4,974.6 ps
+     - 5,084.7 ps
+     - 37.2 ps
+     - 21.1 ps
+     - 10.2 ps
    * - ``ring_out_*``
-     - 5,327.6 ps
-     - 5,370.2 ps
-     - 5,394.6 ps
-     - 101.3 ps
-     - 69.4 ps
-     - 51.2 ps
+     - 5,303.0 ps
+     - 5,353.6 ps
+     - 5,382.5 ps
+     - 102.4 ps
+     - 70.2 ps
+     - 51.9 ps
    * - ``rst_n``, ``ring_rst_n``
-     - 854.7 ps
-     - 870.3 ps
-     - 878.2 ps
+     - 855.9 ps
+     - 871.2 ps
+     - 879.1 ps
      - no check
      - no check
      - no check
    * - whole block
-     - 10.7 ps
-     - 167.7 ps
-     - 245.3 ps
-     - 9.2 ps
-     - 10.4 ps
+     - 9.8 ps
+     - 181.3 ps
+     - 252.9 ps
+     - 8.9 ps
+     - 9.5 ps
      - 8.0 ps
 
-- The worst setup path is internal, ``read_address[0]`` to ``u_flags.read_flags[3]`` at SS (+10.7 ps).
-- The worst hold path is internal, the scan link from ``u_egress.entries[1999]`` to ``u_egress.entries[2000]`` at FF (+8.0 ps). At SS it is ``scan_in[5]`` into ``u_egress.u_normalize_1.lower_set[1790]`` (+9.2 ps), and at TT the scan link from ``u_egress.entries[2426]`` to ``u_egress.entries[300]`` (+10.4 ps).
-- At the AXI inputs, the worst setup is ``s_axis_tuser[16]`` into ``u_ingress.entries[5]`` at SS (+35.0 ps), so the NIC top may take up to 35 ps more than its 360 ps budget there, and no more (46 ps in release 1.1). The worst AXI input hold is ``s_axis_tdata[114]`` into ``u_ingress.entries[342]`` at FF (+9.2 ps, 19.8 ps in release 1.1), and the worst input hold of the block is that one; ``ring_in_data[14]`` into ``ring_out_data[14]`` follows at +10.3 ps.
-- ``m_axis_tready`` keeps +38.6 ps of setup at SS beyond its budget (63.5 ps in release 1.1) and +11.6 ps of hold at FF.
-- At the outputs, the worst setup is ``m_axis_tvalid`` at SS (+109.0 ps), from the core reset synchronizer, and the worst hold is ``m_axis_tdata[39]`` at FF (+46.6 ps).
-- The port margins moved with the tree, because each port register now lies at another distance from the mean arrival against which the budgets are counted; the move was not traced port by port. Every margin stays positive at every corner.
+- The worst setup path is internal, ``u_egress.peer_beats[3]`` to ``u_egress.entries[70]`` at SS (+9.8 ps). The flag store's read path (``read_address[0]`` to ``u_flags.read_flags[5]``) has the read registers clocked late on purpose and is no longer the worst.
+- The worst hold path is internal at every corner, a scan link: ``u_slice_1.read_data[86]`` to ``u_slice_1.sum[62]`` at SS (+8.9 ps), ``u_ingress.entries[225]`` to ``u_ingress.entries[21]`` at TT (+9.5 ps) and ``u_ingress.entries[117]`` to ``u_ingress.entries[99]`` at FF (+8.0 ps).
+- At the AXI inputs, the worst setup is ``s_axis_tuser[17]`` into ``u_ingress.entries[182]`` at SS (+56.5 ps), so the NIC top may take up to 56 ps more than its 360 ps budget there, and no more. The worst AXI input hold is ``s_axis_tuser[18]`` into ``u_ingress.entries[213]`` at FF (+10.4 ps), and ``ring_in_data[37]`` into ``ring_out_data[37]`` follows at +10.2 ps.
+- ``m_axis_tready`` keeps +48.4 ps of setup at SS beyond its budget and +21.0 ps of hold at FF.
+- At the outputs, the worst setup is ``m_axis_tvalid`` at SS (+71.3 ps), from the core reset synchronizer, and the worst hold is ``m_axis_tdata[70]`` at FF (+37.2 ps).
+- The port margins moved with the new layout, and the move was not traced port by port. Every margin stays positive at every corner.
 
-The margins hold for the stated driver and load only. Flat timing of a block inside its top has read hold 4 to 6 ps worse than the block alone (sign-off's closing notes), so the block keeps at least +6 ps of hold inside it at every corner in both modes: +9.2, +10.4 and +8.0 ps at SS, TT and FF in run R10 (release 1.2), +18.5, +13.1 and +8.0 ps in run R07 (release 1.1). No flat timing of the block inside the NIC top was run here, so that allowance is the notes' figure, not a measurement of this top.
+The margins hold for the stated driver and load only. Flat timing of a block inside its top has read hold 4 to 6 ps worse than the block alone (sign-off's closing notes), so the block keeps at least +6 ps of hold inside it at every corner in both modes: +8.9, +9.5 and +8.0 ps at SS, TT and FF in run R11 (release 1.3), +9.2, +10.4 and +8.0 ps in run R10 (release 1.2). No flat timing of the block inside the NIC top was run here, so that allowance is the notes' figure, not a measurement of this top.
 
 IR drop
 ~~~~~~~
 
-Run R10 read 1.60% on VDD and 1.79% on VSS against the block's limit of 2% (runs R06 and R07: 1.53% and 1.69%), from the feed points of `Power and IR drop`_ held at the supply (estimates, because each SRAM is taken at the assumed 3 mW). The drop in the chip's own M8 and M9 grid adds to this at the NIC top, so the top's grid budget must leave room for up to 2% inside the block.
+Run R11 read 1.79% on the worse rail (11.3 mV) against the block's limit of 2% (run R10: 1.60% on VDD and 1.79% on VSS; runs R06 and R07: 1.53% and 1.69%), from the feed points of `Power and IR drop`_ held at the supply (estimates, because each SRAM is taken at the assumed 3 mW). The drop in the chip's own M8 and M9 grid adds to this at the NIC top, so the top's grid budget must leave room for up to 2% inside the block.
 
 Scan
 ~~~~
@@ -400,7 +400,7 @@ Scan is inserted by the flow. Every flip-flop is swapped for its scan twin after
 
 - Capture is not constrained by a mode of its own. At the 10 ns test clock the ``func`` paths inside each clock domain have more than 9 ns of margin, but the paths between ``clk`` and ``ring_clk`` are timed only as bounded crossings. Patterns must therefore pulse the two clocks in separate capture cycles, or mask the flops that receive a crossing.
 - ``rst_n`` and ``ring_rst_n`` feed only the first flop of their synchronizers, which are scan flops on the chains. During shift their value does not matter, and in capture they are ordinary inputs.
-- The ``shift`` SDC holds the ``SE`` pin of each of the 13,748 scan flops at 1, not the ``scan_en`` port. Held at the port, the constant also reached the 130 clock gates' ``SE`` pins, and OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at 1, so in release 1.0 the written ``shift`` SDC left the registers behind the gates without a clock: read on the final netlist, it timed 2,691 of the 13,744 scan stages (2,685 on the R07 views). The ``shift`` SDC of release 1.1 times all 13,744 scan stages at SS, TT and FF (run R07, view check), with worst ``shift`` hold of +18.5, +13.1 and +8.0 ps; release 1.2's does too (run R10), with +9.2, +10.4 and +8.0 ps.
+- The ``shift`` SDC holds the ``SE`` pin of each of the 13,748 scan flops at 1, not the ``scan_en`` port. Held at the port, the constant also reached the 130 clock gates' ``SE`` pins, and OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at 1, so in release 1.0 the written ``shift`` SDC left the registers behind the gates without a clock: read on the final netlist, it timed 2,691 of the 13,744 scan stages (2,685 on the R07 views). The ``shift`` SDC of release 1.1 times all 13,744 scan stages at SS, TT and FF (run R07, view check), with worst ``shift`` hold of +18.5, +13.1 and +8.0 ps; release 1.2's does too (run R10), with +9.2, +10.4 and +8.0 ps, and release 1.3's the 13,748 stages of its own netlist (run R11), with +8.9, +9.5 and +8.0 ps.
 - The clock gates keep ``scan_en`` as a free input, as the tester drives it. The 113 gates of ``clk``, the ring node's table gate among them, time it as data against its 4 ns port budget, setup and hold. The 17 gates of ``ring_clk`` in the ring node would see it as a crossing from ``clk`` that starts 4 ns into the period, against the crossings' bound of 909 ps, although ``scan_en`` stays high through the shift and changes only with both clocks stopped. Their check of ``SE`` against ``CLK`` is therefore disabled in ``shift`` mode (``set_disable_timing``), with the reason in the SDC. The NIC top's own ``shift`` constraints need the same treatment or the case analysis on the flop pins.
 - Sign-off's ``shift`` mode was not short of stages in release 1.0. Its own reports of the R06 database (``timing/shift/CORNER/sta.tsv`` of the ``make signoff`` run in R06's second clone) list setup and hold slack at all 13,744 scan inputs, 13,543 data inputs and 130 clock-gate enables at each corner, the same endpoints as in ``func`` mode, because sign-off times registers behind such gates itself. The gap was in the written SDC that the NIC top reads with OpenSTA.
 - The SRAMs are not on the chains and have no built-in self-test. Nothing here tests them, so a memory test must be planned at the NIC top.
