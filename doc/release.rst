@@ -1,6 +1,102 @@
 Rosefish-CRE releases
 =====================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit @@COMMIT@@. It repairs three faults of release 1.2, two in the RTL and one in the ``shift`` constraints, and lays the block out again once: run R11 (runs/r11_release_1_3.rst), ``make release`` in a fresh clone with an empty build folder, with the stages built at b62458d and signed off at 877cb8b, after ``make record`` had written the run's figures to runs/signoff.csv. The outline, the macro placement, the pins, the port budgets and the function stated in :doc:`interface` are those of release 1.2. The RTL is frozen again at c9f605e. Sign-off ended::
+
+   @@VERDICT@@
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Ring reset after a reload copy. A ring reset of one ring edge shortly after the core's reload copy made the ring node act on synchronizer samples from before the reset. It answered the reload again with its cleared committed copy, and the core lost every window. After a ring reset the ring node now waits two ring edges before it reads its acknowledge and reload synchronizers, and a commit in that time is kept pending. It starts no transfer before ring edge u+4 after the ring reset pin rises before edge u (:doc:`interface`, Resets).
+- FP64 drain rate behind updates. A drain slot held once by a bank write was granted one cycle late, and every later slot then met the write of the slot before it on the same bank, so the drain ran at half rate to its end. A sweep or drain slot that a bank holds now waits one more cycle, after which the slots alternate banks again (:doc:`interface`, Store and pipeline). An FP64 drain of the whole store behind updates to pairs 2, 1 and 3 sends its 512 beats in 514 edges instead of 1,023. Sweeps on streams of one element's peer halves that fell into the same pattern hold ingress for 19 edges instead of 32.
+- ``shift`` constraints. The ``SE`` check is now disabled only on the 17 clock gates of ``ring_clk``. The ring node's table gate, on ``clk``, times ``scan_en`` like the other 112 gates of ``clk``, and the written ``shift`` views no longer pass the disable to the NIC top.
+- The bench has a run for each RTL fault (``test=ring_reset_copy,drain_rate``), and the view check has shift-mode items for the clock gates' ``SE`` checks with a fault case of release 1.2's constraints.
+- The clock balancing pass undoes a skipped level that leaves its node later, and skips levels in the first five rounds. On the new placement the pass of release 1.2 ended 38 ps later (runs/r11_release_1_3.rst).
+- The documents correct eleven statements of the interface and the specification that were missing or false, among them the granule counts above 32, the unused fields of a beat, the sticky status bits and the ring reset during a transfer.
+
+Targets of 1.3
+~~~~~~~~~~~~~~
+
+Every figure is from run R11. Figures that rest on the SRAM's typical-only model are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - R10 (1.2)
+     - R11 (1.3)
+   * - FP64 drain of the whole store behind updates
+     - one word a cycle
+     - 1,023 edges for 512 beats
+     - at most 514 edges (bench ``drain_rate``)
+   * - Table kept through a ring reset after a reload copy
+     - kept, ``synced`` 0
+     - lost in 15 of 15 placements
+     - kept in 15 of 15 (bench ``ring_reset_copy``)
+   * - ``SE`` of the 113 clock gates on ``clk`` timed in ``shift`` mode
+     - all
+     - 112
+     - 113 (view check)
+   * - Sequential-fragment throughput and write-back
+     - 1 beat per cycle, at most 7 cycles
+     - 1.0, 5 cycles
+     - 1.0, 5 cycles (``workload``)
+   * - Setup at SS (``func``)
+     - at least +8.5 ps
+     - +10.7 ps
+     - +9.8 ps
+   * - Hold at SS / TT / FF, both modes
+     - at least +6 ps
+     - +9.2 / +10.4 / +8.0 ps
+     - +8.9 / +9.5 / +8.0 ps
+   * - ``clk`` spread, mid arrivals, SS / TT / FF
+     - 43.5 / 40.4 / 38.9 ps
+     - 37.0 / 30.2 / 34.9 ps
+     - 41.2 / 26.2 / 33.3 ps
+   * - ``clk`` spread, late arrivals, SS / TT / FF
+     - 46.1 / 43.2 / 41.8 ps
+     - 42.3 / 31.9 / 38.1 ps
+     - 47.4 / 28.5 / 35.6 ps (missed at SS)
+   * - Mean ``clk`` insertion delay, SS / TT / FF
+     - at most release 1.1's, 338.4 / 257.9 / 213.7 ps
+     - 320.6 / 250.0 / 213.1 ps
+     - 338.6 / 264.8 / 226.5 ps (missed)
+   * - Port registers near the mean clock arrival
+     - 45.45 ps
+     - 21.6 ps
+     - 21.8 ps
+   * - Static IR drop, worse rail
+     - 2%
+     - 1.79% (estimate)
+     - 1.79% (estimate)
+   * - Standard cells as routed
+     - at most 100,000
+     - 78,206
+     - 79,556
+   * - Power on ``workload`` at SS, of it clock
+     - reported
+     - 74.39 mW, 8.19 mW (estimate)
+     - 74.70 mW, 8.20 mW (estimate)
+
+Open in 1.3
+~~~~~~~~~~~
+
+- signoff/pending holds ``clock_tree``: the mean ``clk`` insertion delay lies above release 1.1's at every corner (by 0.2, 6.9 and 12.8 ps at SS, TT and FF) and the late-arrival spread at SS is 47.4 ps against 46.1. On the new placement the tree started 12 ps later before balancing, and the read registers are aimed 25 ps late for setup. The NIC top must balance its tree to the insertion delays of :doc:`integration`, which moved from release 1.2's.
+- The hold buffers rose from 3,140 to 4,599, most of them added in global routing for gated subtrees that the placement estimate had seen early; not traced further.
+- The gaps of 1.2 that the repairs do not touch stay: the packed ingress and ring pins, and a change after routing that adds cells costs a full detailed route.
+
+Not checked in 1.3
+~~~~~~~~~~~~~~~~~~
+
+- SRAM timing, power and IR rest on the kit's typical-only SRAM model (with a 10% timing derate) and an assumed 3 mW per SRAM. Those figures are estimates.
+- Sign-off's DRC deck ran on the windows that it samples. The other windows were not checked. The kit has no antenna rules.
+- No timing run of the NIC top with the views, and no flat timing of the block inside the top, was made.
+
 Release 1.2
 -----------
 

@@ -366,3 +366,13 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 78,206
      - 11,478 um2
      - :doc:`r10_release_1_2`
+   * - R11
+     - release run of 1.3: repaired RTL, new layout, final, views, sign-off
+     - +9.8 ps
+     - 0
+     - +8.0 ps
+     -
+     - 0
+     - 79,556
+     - 11,593 um2
+     - :doc:`r11_release_1_3`
