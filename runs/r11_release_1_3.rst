@@ -97,9 +97,9 @@ Verdict
 
 .. code-block:: text
 
-   @@RELEASE@@
+   SIGNOFF PASS rosefish_cre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-``make check-tree`` (flow/tree_report.sh on 6_final.odb with 6_final.spef, then checks/clock_tree.py) fails four of its twelve items, which stand in signoff/pending under ``clock_tree``:
+in 2,403 s, with ``faults`` 9 of 9 and ``record`` 17 of 17. The own scripts beside it passed, among them scan shift through all nine chains (0 mismatches), the view check (13,748 of 13,748 scan stages and 113 of 113 clock gates on ``clk`` timing ``SE`` at each corner) and its five fault cases, and the SLVT share (25.7%), except the tree check, so ``make release`` exited 2. ``make check-tree`` (flow/tree_report.sh on 6_final.odb with 6_final.spef, then checks/clock_tree.py) fails four of its twelve items, which stand in signoff/pending under ``clock_tree``:
 
 .. code-block:: text
 

@@ -10,7 +10,9 @@ The specification is [doc/spec.rst](doc/spec.rst), the port-level behaviour [doc
 
 This is **release 1.3** of `rosefish_cre`, laid out by run R11 ([runs/r11_release_1_3.rst](runs/r11_release_1_3.rst)) from the RTL frozen at commit c9f605e. It repairs three faults of release 1.2: a ring reset just after the core's reload copy no longer disables the windows, an FP64 drain right behind updates runs at one word a cycle, and the `shift` constraints time `scan_en` at the ring node's table gate on `clk`. The release notes are [doc/release.rst](doc/release.rst). The stages were built at commit b62458d in a fresh clone with an empty build folder; `make record` on that build ended `SIGNOFF PASS rosefish_cre: 29 passed` and wrote runs/signoff.csv (877cb8b), and `make release` at that commit ended:
 
-    @@VERDICT@@
+    SIGNOFF PASS rosefish_cre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The project's own scripts passed beside it (scan shift through all nine chains with 0 mismatches, the view check with 113 of 113 clock gates on `clk` timing `SE`, its fault cases, the reset check) except the tree check, so `make release` exited 2.
 
 **Not signed off in full.** The project's tree check (`make check-tree`) misses four of its twelve items, listed in [signoff/pending](signoff/pending) under `clock_tree`: the mean `clk` insertion delay is above release 1.1's at every corner, and the late-arrival spread at SS is 1.3 ps over its limit. The layout is a new run, not an ECO, and no ECO script or patch belongs to this release. Release 1.2 is commit c1ba292 (run R10), release 1.1 commit 3abf77c (tag `v1.1`, run R07), release 1.0 commit bf3c5d9 (tag `v1.0`, run R06).
 
@@ -30,7 +32,7 @@ This is **release 1.3** of `rosefish_cre`, laid out by run R11 ([runs/r11_releas
 | Static IR drop, worse rail | at most 2% | 1.79% (estimate) | 1.79% |
 | Routing, DRC and LVS | clean | clean (DRC on the windows that sign-off samples) | clean |
 | Sequential-fragment throughput, write-back | 1.0 beat per cycle, at most 7 cycles | 1.0000, 5 (bench `workload`) | the same |
-| SLVT share of instances | at most 35% | checked by the own scripts of the release run | 26.8% |
+| SLVT share of instances | at most 35% | 25.7% (20,446 of 79,556) | 26.8% |
 | Die area of the frozen outline | 49,650 to 49,700 um2 | 49,684.9 um2 | the same |
 | Standard cells | about 70,000 planned | 70,088 after synthesis, 79,556 as routed | 70,078, 78,206 |
 | Hold buffers | reported | 4,599 | 3,140 |
