@@ -4,7 +4,7 @@ Rosefish-CRE releases
 Release 1.3
 -----------
 
-Release 1.3 is the commit that names this section, after 877cb8b. It repairs three faults of release 1.2, two in the RTL and one in the ``shift`` constraints, and lays the block out again once: run R11 (runs/r11_release_1_3.rst), ``make release`` in a fresh clone with an empty build folder, with the stages built at b62458d and signed off at 877cb8b, after ``make record`` had written the run's figures to runs/signoff.csv. The outline, the macro placement, the pins, the port budgets and the function stated in :doc:`interface` are those of release 1.2. The RTL is frozen again at c9f605e. Sign-off ended::
+Release 1.3 is commit c80459c. It repairs three faults of release 1.2, two in the RTL and one in the ``shift`` constraints, and lays the block out again once: run R11 (runs/r11_release_1_3.rst), ``make release`` in a fresh clone with an empty build folder, with the stages built at b62458d and signed off at 877cb8b, after ``make record`` had written the run's figures to runs/signoff.csv. The outline, the macro placement, the pins, the port budgets and the function stated in :doc:`interface` are those of release 1.2. The RTL is frozen again at c9f605e. Sign-off ended::
 
    SIGNOFF PASS rosefish_cre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 

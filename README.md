@@ -8,7 +8,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the port-level behaviour [doc
 
 ## Status
 
-This is **release 1.3** of `rosefish_cre`, laid out by run R11 ([runs/r11_release_1_3.rst](runs/r11_release_1_3.rst)) from the RTL frozen at commit c9f605e. It repairs three faults of release 1.2: a ring reset just after the core's reload copy no longer disables the windows, an FP64 drain right behind updates runs at one word a cycle, and the `shift` constraints time `scan_en` at the ring node's table gate on `clk`. The release notes are [doc/release.rst](doc/release.rst). The stages were built at commit b62458d in a fresh clone with an empty build folder; `make record` on that build ended `SIGNOFF PASS rosefish_cre: 29 passed` and wrote runs/signoff.csv (877cb8b), and `make release` at that commit ended:
+This is **release 1.3** of `rosefish_cre`, commit c80459c, laid out by run R11 ([runs/r11_release_1_3.rst](runs/r11_release_1_3.rst)) from the RTL frozen at commit c9f605e. It repairs three faults of release 1.2: a ring reset just after the core's reload copy no longer disables the windows, an FP64 drain right behind updates runs at one word a cycle, and the `shift` constraints time `scan_en` at the ring node's table gate on `clk`. The release notes are [doc/release.rst](doc/release.rst). The stages were built at commit b62458d in a fresh clone with an empty build folder; `make record` on that build ended `SIGNOFF PASS rosefish_cre: 29 passed` and wrote runs/signoff.csv (877cb8b), and `make release` at that commit ended:
 
     SIGNOFF PASS rosefish_cre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
