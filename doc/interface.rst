@@ -205,7 +205,7 @@ The arbiter grants at most one operation a cycle. An update accepted at edge 0, 
 
 Every operation that writes a word (update, sweep, drain, clear, reset clearing) is forwarded to later operations on the same word. An operation granted 1, 2 or 3 cycles after an earlier operation on the same bank and word takes that operation's result and flags instead of the memory read, from the latest such operation. At a distance of 4 or more it reads the memory, which by then holds the earlier write. The outcome is the same as if operations ran one at a time in grant order, whatever their distance.
 
-A read of a bank at an edge where that bank writes a different word is not possible. The arbiter then holds the operation one cycle and tries again. A sweep or drain slot that is held waits one more cycle before it tries again, so that its later slots alternate banks and follow one a cycle. The write always wins. The order of operations is never changed by a stall. Note that on streams that are neither consecutive pairs nor one element's halves this rule can settle into one grant every other cycle (for example pairs 2, 1, 3, 4, 5 after an idle cycle) until two cycles pass without a grant. Only the throughput of sequential fragments is specified. A fragment that follows another with no gap can lose one edge at the junction.
+A read of a bank at an edge where that bank writes a different word is not possible. The arbiter then holds the operation one cycle and tries again. A sweep or drain slot that is held waits one more cycle before it tries again, so that its later slots alternate banks and follow one a cycle. A held update waits one more cycle when the operation granted at the edge before its hold writes the other bank, and otherwise tries again at the next edge. Either way the updates behind it on alternating banks then follow one a cycle, so the rule never settles into one grant every other cycle: after an idle cycle, pairs 2, 1, 3, 4, 5 are accepted at five consecutive edges, and the pairs behind them lose two edges once and then follow one a cycle. The write always wins. The order of operations is never changed by a stall. Only the throughput of sequential fragments is specified. A fragment that follows FP64 beats with no gap loses two edges at the junction when it begins on the pair where they ended (its first beat carries that pair's other half), and at most one edge when it begins on any other pair. Behind one element's peer halves, which write one bank at four edges in a row, it can lose three. After that it streams one beat per cycle. A contiguous vector of 1,024 elements sent twice as back-to-back fragments of 63 elements therefore takes 1,072 edges for its 1,040 beats (0.970 beats per cycle).
 
 Sweeps
 ------

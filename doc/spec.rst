@@ -166,7 +166,7 @@ Forwarding covers every operation that writes a word: updates, sweep slots, drai
 
 The distance-1 path (sum register, operand mux, 64-bit adder, sum register) is the loop that must close in one cycle. Back-to-back updates of one element depend on it, and two peer halves of one element run back to back.
 
-A read of a bank at an edge where that bank writes a different word is held one cycle, and the write wins. A held sweep or drain slot waits one cycle more. Granted one cycle late, it would put the next slot on the edge where that bank writes the slot before it, every later slot would then be held once, and the sweep or drain would run at half rate to its end. A stall never reorders operations. It does not occur on a stream of consecutive pairs, because of the odd distance.
+A read of a bank at an edge where that bank writes a different word is held one cycle, and the write wins. A held sweep or drain slot waits one cycle more. Granted one cycle late, it would put the next slot on the edge where that bank writes the slot before it, every later slot would then be held once, and the sweep or drain would run at half rate to its end. A held update waits one cycle more when the operation granted in the cycle before its hold writes the other bank, for the same reason: the next update, on that other bank, would meet that write, and the stream would go on at one grant every other cycle. A stall never reorders operations. It does not occur on a stream of consecutive pairs, because of the odd distance.
 
 Sweeps
 ------
@@ -191,7 +191,7 @@ Overhead
 
 A sequential fragment over all 1,024 elements is 512 beats and adds 16 to the counter of each granule per pass. Since 1,022 / 16 = 63.875, each granule is swept in the 64th pass, at its 14th beat. Over 64 passes, 32 sweeps of 16 edges add 512 cycles to 32,768 beats, which is 1.5625% more cycles (1.538% of all cycles, or 0.9846 beats per cycle with sweeps counted). In the long run a granule is swept every 1,022 beats, 16 / 1,022 = 1.566% more cycles.
 
-Within a fragment the throughput target excludes these edges, and only these. The testbench predicts each sweep from the reference model and fails on any other edge with ``s_axis_tready`` low in a sequential fragment.
+Within a fragment the throughput target excludes these edges, and only these. A fragment that follows others with no gap loses a few edges at its start, two where it begins on the element pair where FP64 beats ended, and then streams one beat per cycle (:doc:`interface` gives the figures). The testbench predicts each sweep from the reference model and fails on any other edge with ``s_axis_tready`` low in a sequential fragment.
 
 Drains and clears
 -----------------

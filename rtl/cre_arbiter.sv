@@ -214,6 +214,7 @@ module cre_arbiter
   logic start_blocked;
   logic sweep_retry;                                // sweep slot held by a bank last cycle
   logic command_retry;                              // drain slot held by a bank last cycle
+  logic head_retry;                                 // update held by a bank last cycle, behind the other bank
   logic sweep_go;
   logic held_go;
   logic start_go;
@@ -264,20 +265,27 @@ module cre_arbiter
     sweep_go = ~sweep_blocked & ~sweep_retry;
     held_go = ~held_blocked & ~command_retry & credit_ok(held_fp64, held_peer);
     start_go = ~start_blocked & ~command_retry & credit_ok(head_drain_fp64, head_drain_peer);
-    head_go = ~head_update | head_forward | ~bank_busy(head_pair[0]);
+    head_go = ~head_update | head_forward | ~bank_busy(head_pair[0]) & ~head_retry;
   end
 
   // A sweep or drain slot that a bank holds waits one more cycle. Granted one
   // cycle late, it would leave the next slot to meet the write of the slot
   // before it on the same bank, and every later slot would then be held once.
+  // An update that a bank holds waits one more cycle when the operation granted
+  // in the cycle before writes the other bank: granted one cycle late, the
+  // next update on that other bank would meet its write, and the stream would
+  // go on at one grant every other cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_retry <= 1'b0;
       command_retry <= 1'b0;
+      head_retry <= 1'b0;
     end else begin
       sweep_retry <= sweep_active & sweep_blocked & ~sweep_retry;
       command_retry <= ~sweep_active & (command_active ? held_blocked : head_turn & head_command & start_blocked)
                      & ~command_retry;
+      head_retry <= head_turn & ~head_command & head_update & ~head_forward & bank_busy(head_pair[0])
+                  & issue_op.write & (issue_op.bank != head_pair[0]) & ~head_retry;
     end
   end
 
