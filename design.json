@@ -44,7 +44,7 @@
       "+test=ring",
       "+test=hazards",
       "+test=random +seed=7",
-      "+test=ring_reset_copy,drain_rate"
+      "+test=ring_reset_copy,drain_rate,junction,fragments"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1170,11 +1170,70 @@ def drain_rate_case():
     return script
 
 
+# FRAGMENT JUNCTIONS
+FRAGMENT_ELEMENTS = 63
+FRAGMENT_PASSES = 2
+
+
+def send_elements(script, window, first, last, rng, gap=0, checked=False):
+    """FP64 beats for elements first to last of a window, cut at element boundaries. An odd first element
+    goes alone in the high half of its pair and an even last element in the low half. The half that is
+    not valid carries an infinity or a NaN, which would show in the drained result if it were added."""
+    for pair in range(first // 2, last // 2 + 1):
+        half = (1 if 2 * pair >= first else 0) | (2 if 2 * pair + 1 <= last else 0)
+        low = random_value(rng, 0) if half & 1 else m.NEG_INF
+        high = random_value(rng, 0) if half & 2 else m.QUIET_NAN
+        offset = 2 * pair + 1 if half == 2 else 2 * pair
+        _, sweep = script.fp64(window, offset, low, high, half=half, gap=gap if pair == first // 2 else 0,
+                               checked=checked)
+        assert sweep is None
+
+
+def junction_case():
+    """Fragment B begins with the high half of the pair whose low half ended fragment A."""
+    rng = random.Random(27)
+    script = Script("junction")
+    script.label("config")
+    script.window(7, m.Window(True, 32, 0, 0))
+    script.commit()
+
+    # pairs 20 to 22 and the low half of 23, then the high half of 23 and pairs 24 to 86
+    script.label("fragment_a")
+    send_elements(script, 7, 40, 46, rng, gap=8, checked=True)
+    script.label("fragment_b")
+    send_elements(script, 7, 47, 173, rng, checked=True)
+
+    script.label("drain")
+    script.drain(7)
+    return script
+
+
+def fragments_case():
+    """The whole store twice, as back-to-back fragments of 63 elements."""
+    rng = random.Random(28)
+    script = Script("fragments")
+    script.label("config")
+    script.window(7, m.Window(True, 32, 0, 0))
+    script.commit()
+
+    index = 0
+    for _ in range(FRAGMENT_PASSES):
+        for first in range(0, m.ELEMENTS, FRAGMENT_ELEMENTS):
+            script.label("fragment%d" % index)
+            last = min(first + FRAGMENT_ELEMENTS, m.ELEMENTS) - 1
+            send_elements(script, 7, first, last, rng, gap=8 if index == 0 else 0)
+            index += 1
+
+    script.label("drain")
+    script.drain(7)
+    return script
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     builders = [workload_case, bypass_case, peer_case, specials_case, sweep_case, backpressure_case,
                 core_reset_case, ring_reset_case, ring_case, hazards_case, random_case,
-                ring_reset_copy_case, drain_rate_case]
+                ring_reset_copy_case, drain_rate_case, junction_case, fragments_case]
     for builder in builders:
         script = builder()
         path = script.write()

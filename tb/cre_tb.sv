@@ -229,14 +229,16 @@ module cre_tb;
   // slots, word by word, starting with the bank that the triggering beat does not use. A drain or clear
   // is granted in the slot of its first word and takes one slot per word of its window in ascending
   // order. A grant whose read meets the write of another word in its bank (the grant three edges
-  // earlier) waits one edge, and a sweep or drain slot two, unless a grant on its own word in the last
-  // three edges forwards the data. A clear slot reads nothing and is never held. s_axis_tready is low
-  // exactly while two accepted beats wait for their grants.
+  // earlier) is held, unless a grant on its own word in the last three edges forwards the data. A held
+  // update waits one edge, or two when a slot on the other bank was granted at the edge before the
+  // hold, and a held sweep or drain slot always waits two. A clear slot reads nothing and is never held.
+  // s_axis_tready is low exactly while two accepted beats wait for their grants.
   //
   // A peer drain, or an FP64 drain while the egress is held back, can also wait for room in the egress
   // FIFO, whose size is not given at the ports. Such a drain, and a discarded beat, restarts the
   // prediction, and the case files only check stalls once it has long finished.
   localparam int HOLD_UPDATE = 1;                 // edges a held slot waits before it tries again
+  localparam int HOLD_UPDATE_BEHIND = 2;          // update held behind a grant on the other bank
   localparam int HOLD_SLOT = 2;
   localparam int HOLD_NEVER = 0;
 
@@ -259,17 +261,20 @@ module cre_tb;
     int unsigned grant;
     bit conflict;
     bit forwarded;
+    bit behind;
     bit held;
     grant = earliest > last_slot + 1 ? earliest : last_slot + 1;
     do begin
       conflict = 1'b0;
       forwarded = 1'b0;
+      behind = 1'b0;
       foreach (slot_edge[i]) begin
         if (slot_edge[i] + 3 == grant && slot_bank[i] == bank && slot_word[i] != word) conflict = 1'b1;
         if (slot_edge[i] + 3 >= grant && slot_bank[i] == bank && slot_word[i] == word) forwarded = 1'b1;
+        if (slot_edge[i] + 1 == grant && slot_bank[i] != bank) behind = 1'b1;
       end
       held = conflict && !forwarded && hold_edges != HOLD_NEVER;
-      if (held) grant += hold_edges;
+      if (held) grant += hold_edges == HOLD_UPDATE && behind ? HOLD_UPDATE_BEHIND : hold_edges;
     end while (held);
     slot_edge.push_back(grant);
     slot_bank.push_back(bank);
@@ -1466,6 +1471,109 @@ module cre_tb;
     if (commands == 0 || stream_beats == 0) fail("no command section checked");
   endtask
 
+  // FRAGMENTS
+  // The labels whose names begin with "fragment" are sent back to back. A fragment that begins on the
+  // pair where the one before it ended loses two edges at the junction. At any other junction the banks
+  // still alternate here, as within one fragment, so no edge is lost, and one that breaks the alternation
+  // may lose one.
+  localparam int JUNCTION_LOSS = 2;
+
+  int fragment_beats[$];
+  int shared_junctions = 0;
+  int other_junctions = 0;
+
+  function automatic int beat_pair(int line);
+    logic [31:0] range_value;
+    range_value = core_range[script_a[line][18:16]];
+    return (32 * int'(range_value[4:0]) + int'(script_a[line][15:6])) / 2;
+  endfunction
+
+  task automatic send_fragments();
+    int beats;
+    int first_pair;
+    int last_pair;
+    fragment_beats.delete();
+    shared_junctions = 0;
+    other_junctions = 0;
+    last_pair = -1;
+    rate_accepts.delete();
+    rate_live = 1'b1;
+
+    foreach (script_tag[i]) begin
+      if (script_tag[i] != "K" || script_name[i].substr(0, 7) != "fragment") continue;
+
+      // pairs at each end and the edges the junction may lose
+      beats = 0;
+      for (int line = i + 1; line < script_tag.size() && script_tag[line] != "K"; line++) begin
+        if (script_tag[line] != "B") continue;
+        if (beats == 0) first_pair = beat_pair(line);
+        if (beats == 0 && last_pair == first_pair) shared_junctions++;
+        else if (beats == 0 && last_pair >= 0 && last_pair % 2 == first_pair % 2) other_junctions++;
+        last_pair = beat_pair(line);
+        beats++;
+      end
+      fragment_beats.push_back(beats);
+
+      run_script(script_name[i]);
+    end
+    wait_quiet();
+    rate_live = 1'b0;
+  endtask
+
+  task automatic check_fragment_rate();
+    int unsigned beats;
+    int unsigned edges;
+    int unsigned limit;
+    beats = rate_accepts.size();
+    if (beats == 0 || beats != fragment_beats.sum()) begin
+      fail($sformatf("%0d fragment beats accepted, expected %0d", beats, fragment_beats.sum()));
+      return;
+    end
+    edges = rate_accepts[beats - 1] - rate_accepts[0] + 1;
+    limit = beats + JUNCTION_LOSS * shared_junctions + other_junctions;
+    $display("%s: %0d fragments, %0d junctions on a shared pair, %0d beats in %0d edges, %0.4f beats per cycle",
+             test_name, fragment_beats.size(), shared_junctions, beats, edges, real'(beats) / real'(edges));
+    if (edges > limit) begin
+      fail($sformatf("%0d fragment beats took %0d edges, expected at most %0d", beats, edges, limit));
+    end
+  endtask
+
+  // Fragment A ends with the low half of a pair and B begins with its high half, which is forwarded
+  // from A's last beat and cannot be held. B's second beat meets the write of the pair two before it in
+  // its bank, and waits two edges because B's first beat was granted on the other bank at the edge
+  // before. The slice still takes B's third beat, so every later beat is accepted two edges late.
+  task automatic test_junction();
+    int held_from;
+    int expected;
+    load_script("junction");
+    power_up();
+    run_script("config");
+    send_fragments();
+    check_fragment_rate();
+
+    // acceptance edges from A's first beat
+    held_from = fragment_beats[0] + 3;
+    foreach (rate_accepts[i]) begin
+      expected = i < held_from ? i : i + JUNCTION_LOSS;
+      if (rate_accepts[i] - rate_accepts[0] != expected) begin
+        fail($sformatf("fragment beat %0d accepted %0d edges after the first, expected %0d", i,
+                       rate_accepts[i] - rate_accepts[0], expected));
+        break;
+      end
+    end
+
+    run_script("drain");
+  endtask
+
+  task automatic test_fragments();
+    load_script("fragments");
+    power_up();
+    run_script("config");
+    send_fragments();
+    check_fragment_rate();
+    run_script("drain");
+  endtask
+
   // TEST LIST
   // Tests named in one +test list run in turn. Between two tests both domains are reset and the bench
   // returns to its state at time 0, so that each test runs as it would alone.
@@ -1527,7 +1635,7 @@ module cre_tb;
     fp64_last_accept = 0;
     fp64_sweeps = 0;
 
-    // ring reset and drain rate tests
+    // ring reset, drain rate and fragment tests
     copy_runs = 0;
     copy_misses = 0;
     copy_first_miss = "";
@@ -1536,6 +1644,9 @@ module cre_tb;
     rate_first = 0;
     rate_last = 0;
     rate_accepts.delete();
+    fragment_beats.delete();
+    shared_junctions = 0;
+    other_junctions = 0;
   endtask
 
   task automatic run_test();
@@ -1551,6 +1662,8 @@ module cre_tb;
       "workload": test_workload();
       "ring_reset_copy": test_ring_reset_copy();
       "drain_rate": test_drain_rate();
+      "junction": test_junction();
+      "fragments": test_fragments();
       "bypass", "peer", "specials", "sweep", "backpressure", "core_reset", "ring_reset", "ring", "hazards", "random": begin
         load_script(test_name);
         power_up();
