@@ -1173,6 +1173,9 @@ def drain_rate_case():
 # FRAGMENT JUNCTIONS
 FRAGMENT_ELEMENTS = 63
 FRAGMENT_PASSES = 2
+JUNCTION_PAIRS = 20
+JUNCTION_STEPS = [step for step in range(-8, 9) if step != 0]
+PEER_STEPS = range(-2, 5)
 
 
 def send_elements(script, window, first, last, rng, gap=0, checked=False):
@@ -1189,8 +1192,19 @@ def send_elements(script, window, first, last, rng, gap=0, checked=False):
         assert sweep is None
 
 
+def send_pairs(script, window, first_pair, count, rng):
+    """FP64 beats with both halves valid for count consecutive pairs, wrapping round the window."""
+    pairs = 16 * len(script.core.table[window].granules())
+    for index in range(count):
+        pair = (first_pair + index) % pairs
+        _, sweep = script.fp64(window, 2 * pair, random_value(rng, 0), random_value(rng, 0), checked=True)
+        assert sweep is None
+
+
 def junction_case():
-    """Fragment B begins with the high half of the pair whose low half ended fragment A."""
+    """Fragment B begins with the high half of the pair whose low half ended fragment A. Then sections
+    of two labels, A and B, on other pairs, which the bench sends back to back, with a drain after each
+    group."""
     rng = random.Random(27)
     script = Script("junction")
     script.label("config")
@@ -1204,6 +1218,32 @@ def junction_case():
     send_elements(script, 7, 47, 173, rng, checked=True)
 
     script.label("drain")
+    script.drain(7)
+
+    # pairs 16 to 22 and the low half or both halves of 23, then B from another pair
+    for group, last in (("low", 46), ("full", 47)):
+        for step in JUNCTION_STEPS:
+            first_pair = 23 + step
+            script.label("%s_pair%d_a" % (group, first_pair))
+            send_elements(script, 7, 32, last, rng, gap=8, checked=True)
+            script.label("%s_pair%d_b" % (group, first_pair))
+            send_pairs(script, 7, first_pair, JUNCTION_PAIRS, rng)
+        script.label("%s_drain" % group)
+        script.drain(7)
+
+    # pairs 16 to 21, both peer halves of elements 44 and 45 on bank 0, then B
+    for step in PEER_STEPS:
+        first_pair = 22 + step
+        script.label("peer_pair%d_a" % first_pair)
+        send_elements(script, 7, 32, 43, rng, gap=8, checked=True)
+        for element in (44, 45):
+            for op in (m.OP_ACC_PEER_LOW, m.OP_ACC_PEER_HIGH):
+                lanes = signed_lane(rng, 50) | (signed_lane(rng, 50) << 64)
+                _, sweep = script.beat(m.s_user(op, 7, element), lanes, checked=True)
+                assert sweep is None
+        script.label("peer_pair%d_b" % first_pair)
+        send_pairs(script, 7, first_pair, JUNCTION_PAIRS, rng)
+    script.label("peer_drain")
     script.drain(7)
     return script
 

@@ -1538,6 +1538,60 @@ module cre_tb;
     end
   endtask
 
+  // Junction sections are label pairs NAME_a and NAME_b, sent back to back after an idle gap. B starts
+  // on another pair than the one where A ended, or behind peer halves when NAME begins with "peer".
+  // A held beat shows at the acceptance of the beat two behind it, once the slice is full, so the
+  // loss is bounded per beat from B's first acceptance and not edge by edge.
+  localparam int OTHER_JUNCTION_LOSS = 1;
+  localparam int PEER_JUNCTION_LOSS = 3;
+
+  function automatic int label_beats(int label_line);
+    int beats;
+    beats = 0;
+    for (int line = label_line + 1; line < script_tag.size() && script_tag[line] != "K"; line++) begin
+      if (script_tag[line] == "B") beats++;
+    end
+    return beats;
+  endfunction
+
+  task automatic send_junction(string name);
+    int beats_a;
+    int beats_b;
+    int bound;
+    int loss;
+    int unsigned first_b;
+    beats_a = label_beats(find_label({name, "_a"}));
+    beats_b = label_beats(find_label({name, "_b"}));
+    bound = name.substr(0, 3) == "peer" ? PEER_JUNCTION_LOSS : OTHER_JUNCTION_LOSS;
+
+    // both fragments with no gap
+    rate_accepts.delete();
+    rate_live = 1'b1;
+    run_script({name, "_a"});
+    run_script({name, "_b"});
+    wait_quiet();
+    rate_live = 1'b0;
+    if (rate_accepts.size() != beats_a + beats_b) begin
+      fail($sformatf("%s: %0d beats accepted, expected %0d", name, rate_accepts.size(), beats_a + beats_b));
+      return;
+    end
+
+    // B's beats against one a cycle from its first
+    first_b = rate_accepts[beats_a];
+    for (int i = 1; i < beats_b; i++) begin
+      if (rate_accepts[beats_a + i] > first_b + i + bound) begin
+        fail($sformatf("%s: beat %0d of B accepted %0d edges after B's first, expected at most %0d", name, i,
+                       rate_accepts[beats_a + i] - first_b, i + bound));
+        return;
+      end
+    end
+
+    // edges lost over both fragments
+    loss = rate_accepts[beats_a + beats_b - 1] - rate_accepts[0] + 1 - (beats_a + beats_b);
+    $display("%s: %s, %0d + %0d beats, lost edges %0d", test_name, name, beats_a, beats_b, loss);
+    if (loss > bound) fail($sformatf("%s: lost edges %0d at the junction, expected at most %0d", name, loss, bound));
+  endtask
+
   // Fragment A ends with the low half of a pair and B begins with its high half, which is forwarded
   // from A's last beat and cannot be held. B's second beat meets the write of the pair two before it in
   // its bank, and waits two edges because B's first beat was granted on the other bank at the edge
@@ -1545,6 +1599,8 @@ module cre_tb;
   task automatic test_junction();
     int held_from;
     int expected;
+    int sections;
+    string name;
     load_script("junction");
     power_up();
     run_script("config");
@@ -1563,6 +1619,23 @@ module cre_tb;
     end
 
     run_script("drain");
+    wait_quiet();
+
+    // junction sections, and the drain after each group
+    sections = 0;
+    foreach (script_tag[i]) begin
+      if (script_tag[i] != "K") continue;
+      name = script_name[i];
+      if (name.len() < 3 || name.substr(0, 7) == "fragment") continue;
+      if (name.substr(name.len() - 2, name.len() - 1) == "_a") begin
+        send_junction(name.substr(0, name.len() - 3));
+        sections++;
+      end else if (name.substr(name.len() - 6, name.len() - 1) == "_drain") begin
+        run_script(name);
+        wait_quiet();
+      end
+    end
+    if (sections == 0) fail("no junction section in the case file");
   endtask
 
   task automatic test_fragments();
