@@ -194,13 +194,59 @@ proc clock_tree_delay {inst} {
   $buffer setPlacementStatus PLACED
 }
 
+# A node that drives sinks and tree cells alike cannot be delayed for its
+# own sinks alone. Those sinks are moved behind a delay buffer of their own,
+# which later rounds treat as any other node.
+proc clock_tree_split_sinks {inst} {
+  set block [ord::get_db_block]
+  set net [[$inst findITerm [clock_output $inst]] getNet]
+  set sinks {}
+  set x_sum 0
+  set y_sum 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [clock_sink_pin $iterm]} {
+      lappend sinks $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+  }
+  set index [incr ::balance_index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_delay_master] "${::balance_prefix}_$index"]
+  set split [odb::dbNet_create $block "${::balance_prefix}_net_$index"]
+  $split setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $split
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $split
+  }
+  $buffer setLocation [expr {$x_sum / [llength $sinks]}] [expr {$y_sum / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+}
+
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [[$iterm getMTerm] getName]
+    }
+  }
+}
+
 # Correct the highest off-window nodes; returns the number of changes.
 proc clock_tree_correct {node target window step} {
-  upvar #0 balance_children children balance_low low balance_high high
+  upvar #0 balance_children children balance_sinks sinks balance_low low balance_high high
   if {$low($node) eq ""} {
     return 0
   }
   set inst [[ord::get_db_block] findInst $node]
+  set delayable [expr {$high($node) < $target - $window || ($low($node) < $target - $window && $high($node) + $step <= $target + $window)}]
+  if {!$delayable && [llength $sinks($node)] > 0 && [llength $children($node)] > 0 &&
+      $::balance_group_mean($node) < $target - $window} {
+    clock_tree_split_sinks $inst
+    incr ::balance_delays
+    return 1
+  }
   if {$high($node) < $target - $window || ($low($node) < $target - $window && $high($node) + $step <= $target + $window)} {
     clock_tree_delay $inst
     incr ::balance_delays
@@ -288,6 +334,65 @@ proc speed_clock_trunk {root_net {leaves 0}} {
     }
   }
   puts "BALANCE $count trunk buffers in the fastest flavour"
+}
+
+# The builder stands some upper-level buffers at the SRAMs' top edge, up to
+# 100 um from the leaf buffers that they drive in the channels, and that wire
+# left whole subtrees 60 ps late. A buffer that drives only leaf buffers is
+# moved to the centre of its loads when it stands further off than this.
+proc center_leaf_drivers {root_net min_distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [clock_tree_cells [$block findNet $root_net]] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set x_sum 0
+    set y_sum 0
+    set loads 0
+    set others 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[clock_sink_pin $iterm] || [clock_node_input $load] eq "" || ![drives_sinks $load]} {
+        incr others
+        continue
+      }
+      lassign [$load getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+      incr loads
+    }
+    if {$others > 0 || $loads == 0} {
+      continue
+    }
+    set x [expr {$x_sum / $loads}]
+    set y [expr {$y_sum / $loads}]
+    lassign [$inst getLocation] x_now y_now
+    set distance [expr {double(abs($x - $x_now) + abs($y - $y_now)) / $dbu}]
+    if {$distance > $min_distance} {
+      $inst setLocation $x $y
+      puts [format "BALANCE %s moved %.1f um to the centre of its %d leaf buffers" [$inst getName] $distance $loads]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+proc drives_sinks {inst} {
+  foreach out [$inst getITerms] {
+    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+      foreach iterm [[$out getNet] getITerms] {
+        if {[clock_sink_pin $iterm]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 
 # The builder balances the register tree and the trees behind the clock

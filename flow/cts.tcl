@@ -88,6 +88,10 @@ read_constraints func
 # SS, at most 12 rounds, levels skipped in the first 5, slow and fast corner
 # weighted alike.
 speed_clock_trunk clk
+if {[center_leaf_drivers clk 30.0] > 0} {
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+}
 balance_clock_tree clk mean 10 18 12 5 0.5
 
 # TIMING REPAIR
