@@ -348,11 +348,15 @@ proc center_leaf_drivers {root_net min_distance} {
     if {![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
     set x_sum 0
     set y_sum 0
     set loads 0
     set others 0
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
