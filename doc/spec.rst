@@ -451,6 +451,7 @@ Structure
 - Leaf clusters hold at most 20 sinks within 30 um. A slice channel is 18 um wide and 84 um tall, so a leaf never spans a whole channel. In release 1.0 one leaf over a whole channel was 100 ps slower than the rest.
 - Every tree buffer that drives other tree cells (the trunk) is SLVT, and the leaves are LVT. At SS an SLVT buffer is about 12% faster than its LVT twin and at FF about 6%, so the trunk shortens every path alike (run R08, trial T3: mean slow arrival from 383 to 335 ps, fast arrival from 204 to 192 ps, estimated at placement).
 - The SRAM clock pins are taken off before the tree is built, because the builder would hang them on a separate macro tree. Each SRAM then gets a leaf buffer (``BUFx12f``) at its pin edge, fed from the node that feeds the nearest slice register's leaf, so that the macro and its slice registers share their latency.
+- A buffer that drives only leaf buffers is moved to the centre of its loads, and legalised, when it stands more than 30 um from it. The builder places some of them near the SRAMs' top edge, up to 100 um from leaf buffers in the channels, and that wire left whole subtrees about 60 ps late (run R12).
 - Clock nets are routed on M4 to M7, and nothing goes above M7, where the chip's grid runs. Their parasitics are estimated as M5 before routing.
 
 Latency balancing
@@ -461,6 +462,7 @@ The builder balances each H-tree on its own, but the gated branches join the reg
 After the build a balancing pass (flow/clock_balance.tcl) times the tree with both corners loaded and corrects it in rounds. Each sink is timed by its slow late arrival and its fast early arrival scaled to the slow corner's mean, averaged, so that a branch that stands out at either corner is corrected. The pass walks from the root and corrects the highest node whose whole subtree lies outside a window of ±10 ps around the target.
 
 - An early node gets a ``BUFx2`` ahead of its input, about 18 ps at SS and 8 ps at FF.
+- An early node that drives sinks and tree cells alike cannot be delayed as a whole, so its own sinks get a ``BUFx2`` of their own, which later rounds treat as a node.
 - A late node gets a faster cell: first the SLVT flavour of the same outline, then the next size up (``BUFx4``, ``BUFx6f``, ``BUFx12f``; ``ICGx1`` to ``ICGx4``), which the detailed placement that follows makes legal.
 - In the first five rounds, a late node with no faster cell left is driven from its parent's input, so that the parent's stage leaves its path. The parent's input net has a longer wire and more load, so a skip can leave the node later than before. The next round then undoes that skip, and the node is not skipped again.
 
