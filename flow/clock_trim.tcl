@@ -38,7 +38,8 @@ set trim_rounds 6
 set setup_guard 15.0
 
 # A faster clock takes setup from the paths into the group, a slower one
-# from the paths out of it, so a swap needs the guard on that side.
+# from the paths out of it, so a swap needs the guard on that side. The
+# clock pin's slack is that of the paths out, so it counts for slower only.
 proc group_setup {inst direction} {
   set worst 1e9
   foreach out [$inst getITerms] {
@@ -50,8 +51,9 @@ proc group_setup {inst direction} {
         continue
       }
       set sink [$iterm getInst]
+      set clock_pin [[$iterm getMTerm] getName]
       foreach pin [get_pins -of_objects [get_cells [$sink getName]]] {
-        set input [expr {[get_property $pin direction] eq "input"}]
+        set input [expr {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne $clock_pin}]
         if {($direction eq "faster") != $input} {
           continue
         }
