@@ -106,6 +106,39 @@ proc corner_wns {corner min_max} {
   return [sta::format_time $worst 3]
 }
 
+# SETUP AFTER THE TRIM
+# The trim moves whole subtrees' clocks by some ps, so a path that the routed
+# repair left above its 10 ps margin can come out under it. The LVT data cells
+# of such a path are swapped for SLVT before the hold repair, which keeps its
+# own setup guard.
+set setup_swaps 0
+for {set round 0} {$round < 4} {incr round} {
+  set faster {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 10.0] {
+    foreach pair [path_cells $end] {
+      lassign $pair cell inst
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(\w+)_ASAP7_75t_L$} $master -> base] && ![regexp {^(SDFH|ICG)} $base] && ![on_clock $inst]} {
+        lappend faster $inst $base
+      }
+    }
+  }
+  set changed 0
+  foreach {inst base} $faster {
+    if {[string match *_L [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      incr changed
+    }
+  }
+  puts "SETUP round $round: $changed cells swapped to SLVT"
+  incr setup_swaps $changed
+  if {$changed == 0} {
+    break
+  }
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 set swaps {}
 set reverted 0
 for {set round 0} {$round < 6} {incr round} {
