@@ -223,7 +223,7 @@ Views
      - the chain order, flop by flop
      - ``shift``
 
-The corners are those of the kit's libraries. RVT cells come from the routed hold repair, which slows cells on short paths, and from the routed clock trim, which slows early clock subtrees (195 RVT instances in run R11). The kit ships two copies of the fast RVT ``SIMPLE`` library (``_211120`` and ``_250407``) with the same content, and the flow reads the first. The SRAM has one typical view, which serves every corner with the derate given under `Estimates and what was not checked`_.
+The corners are those of the kit's libraries. RVT cells come from the routed hold repair, which slows cells on short paths, and from the routed clock trim, which slows early clock subtrees (92 RVT instances in run R12). The kit ships two copies of the fast RVT ``SIMPLE`` library (``_211120`` and ``_250407``) with the same content, and the flow reads the first. The SRAM has one typical view, which serves every corner with the derate given under `Estimates and what was not checked`_.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +254,7 @@ The project's view check (``make check-views``) reads the views back as the NIC 
 Clock and reset
 ~~~~~~~~~~~~~~~
 
-The requirements are those of `Clocks and resets`_. The NIC top balances its clock tree against the block's own insertion delay. The table gives the mean clock arrival over the block's registers in release 1.3 (run R11, on the final database with its extraction, mid arrivals with the 5% derates, from the project's tree report and equal to sign-off's ``clock_arrival`` figures), against which the port budgets are counted. Release 1.3 is a new layout, and its ``clk`` arrives later than release 1.2's (run R10: 320.6, 250.0 and 213.1 ps) and release 1.1's (run R07: 338, 258 and 214 ps), so a top balanced to either must move its own tree by the difference. Sign-off holds every port register within 45 ps of the mean and the worst lies 21.8 ps away (``clk``, SS, run R11).
+The requirements are those of `Clocks and resets`_. The NIC top balances its clock tree against the block's own insertion delay. The table gives the mean clock arrival over the block's registers in release 1.4 (run R12, on the final database with its extraction, mid arrivals with the 5% derates, from the project's tree report and equal to sign-off's ``clock_arrival`` figures), against which the port budgets are counted. Release 1.4 is a new layout. Its ``clk`` arrives earlier than release 1.3's (run R11: 338.6, 264.8 and 226.5 ps), so a top balanced to release 1.3 must move its own tree by the difference. Its registers also spread wider, with a tail of late registers in a few gated subtrees. Sign-off holds every port register within 45 ps of the mean and the worst lies 10.8 ps away (``clk``, SS, run R12).
 
 .. list-table::
    :header-rows: 1
@@ -263,27 +263,27 @@ The requirements are those of `Clocks and resets`_. The NIC top balances its clo
      - SS
      - TT
      - FF
-   * - ``clk``, 13,278 registers, mean
-     - 338.6 ps
-     - 264.8 ps
-     - 226.5 ps
+   * - ``clk``, 13,279 registers, mean
+     - 331.7 ps
+     - 258.4 ps
+     - 220.2 ps
    * - ``clk``, registers, earliest to latest
-     - 323.7 to 364.9 ps
-     - 254.5 to 280.7 ps
-     - 215.2 to 248.5 ps
+     - 317.4 to 389.8 ps
+     - 246.5 to 316.2 ps
+     - 205.3 to 279.0 ps
    * - ``clk``, eight SRAM clock pins, mean
-     - 340.2 ps
-     - 264.2 ps
-     - 223.3 ps
+     - 332.7 ps
+     - 256.4 ps
+     - 216.3 ps
    * - ``ring_clk``, 470 registers, mean
-     - 173.3 ps
-     - 128.4 ps
+     - 172.5 ps
+     - 128.1 ps
      - 103.1 ps
 
 Boundary margins
 ~~~~~~~~~~~~~~~~
 
-The table gives the worst slack of each port group in ``func`` mode, with the budgets of `Ports and budgets`_ and the port environment stated there (run R11, views stage, one corner loaded at a time). The whole block's worst paths are listed for comparison; their slacks equal sign-off's figures of the release run at each corner.
+The table gives the worst slack of each port group in ``func`` mode, with the budgets of `Ports and budgets`_ and the port environment stated there (run R12, views stage, one corner loaded at a time). The whole block's worst paths are listed for comparison; their slacks equal sign-off's figures of the release run at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -297,75 +297,75 @@ The table gives the worst slack of each port group in ``func`` mode, with the bu
      - Hold TT
      - Hold FF
    * - ``s_axis_*`` inputs
-     - 56.5 ps
-     - 183.3 ps
-     - 252.9 ps
-     - 46.0 ps
-     - 27.3 ps
-     - 10.4 ps
+     - 68.0 ps
+     - 192.8 ps
+     - 258.3 ps
+     - 33.2 ps
+     - 22.6 ps
+     - 12.8 ps
    * - ``s_axis_tready``
-     - 264.5 ps
-     - 339.1 ps
-     - 381.4 ps
-     - 119.2 ps
-     - 77.5 ps
-     - 55.4 ps
+     - 278.2 ps
+     - 347.3 ps
+     - 385.6 ps
+     - 119.7 ps
+     - 80.3 ps
+     - 57.8 ps
    * - ``m_axis_*`` outputs
-     - 71.3 ps
-     - 191.2 ps
-     - 256.5 ps
-     - 85.4 ps
-     - 53.9 ps
-     - 37.2 ps
+     - 53.4 ps
+     - 168.8 ps
+     - 231.2 ps
+     - 92.6 ps
+     - 62.4 ps
+     - 44.6 ps
    * - ``m_axis_tready``
-     - 48.4 ps
-     - 181.3 ps
-     - 253.6 ps
-     - 44.1 ps
-     - 29.6 ps
-     - 21.0 ps
+     - 52.8 ps
+     - 181.0 ps
+     - 251.2 ps
+     - 36.8 ps
+     - 26.6 ps
+     - 19.4 ps
    * - ``ring_in_*``
-     - 4,773.5 ps
-     - 4,974.6 ps
-     - 5,084.7 ps
-     - 37.2 ps
-     - 21.1 ps
-     - 10.2 ps
+     - 4,777.5 ps
+     - 4,980.6 ps
+     - 5,090.2 ps
+     - 35.2 ps
+     - 20.9 ps
+     - 11.4 ps
    * - ``ring_out_*``
-     - 5,303.0 ps
-     - 5,353.6 ps
-     - 5,382.5 ps
-     - 102.4 ps
-     - 70.2 ps
-     - 51.9 ps
+     - 5,310.9 ps
+     - 5,359.2 ps
+     - 5,387.1 ps
+     - 100.7 ps
+     - 68.5 ps
+     - 50.1 ps
    * - ``rst_n``, ``ring_rst_n``
-     - 855.9 ps
-     - 871.2 ps
-     - 879.1 ps
+     - 851.8 ps
+     - 868.4 ps
+     - 876.9 ps
      - no check
      - no check
      - no check
    * - whole block
-     - 9.8 ps
-     - 181.3 ps
-     - 252.9 ps
-     - 8.9 ps
-     - 9.5 ps
+     - 11.3 ps
+     - 168.8 ps
+     - 231.2 ps
+     - 11.1 ps
+     - 9.3 ps
      - 8.0 ps
 
-- The worst setup path is internal, ``u_egress.peer_beats[3]`` to ``u_egress.entries[70]`` at SS (+9.8 ps). The flag store's read path (``read_address[0]`` to ``u_flags.read_flags[5]``) has the read registers clocked late on purpose and is no longer the worst.
-- The worst hold path is internal at every corner, a scan link: ``u_slice_1.read_data[86]`` to ``u_slice_1.sum[62]`` at SS (+8.9 ps), ``u_ingress.entries[225]`` to ``u_ingress.entries[21]`` at TT (+9.5 ps) and ``u_ingress.entries[117]`` to ``u_ingress.entries[99]`` at FF (+8.0 ps).
-- At the AXI inputs, the worst setup is ``s_axis_tuser[17]`` into ``u_ingress.entries[182]`` at SS (+56.5 ps), so the NIC top may take up to 56 ps more than its 360 ps budget there, and no more. The worst AXI input hold is ``s_axis_tuser[18]`` into ``u_ingress.entries[213]`` at FF (+10.4 ps), and ``ring_in_data[37]`` into ``ring_out_data[37]`` follows at +10.2 ps.
-- ``m_axis_tready`` keeps +48.4 ps of setup at SS beyond its budget and +21.0 ps of hold at FF.
-- At the outputs, the worst setup is ``m_axis_tvalid`` at SS (+71.3 ps), from the core reset synchronizer, and the worst hold is ``m_axis_tdata[70]`` at FF (+37.2 ps).
+- The worst setup path is internal, ``u_egress.u_normalize_1.lower_set[1962]`` to ``u_egress.u_normalize_1.normal_shift[0]`` at SS (+11.3 ps). The flag store's read path (``read_address[3]`` to ``u_flags.read_flags[7]``) has the read registers clocked late on purpose and is no longer the worst.
+- The worst hold path is internal at every corner: the scan link ``u_slice_0.history_1[99]`` to ``u_slice_0.sum[93]`` at SS and TT (+11.1 and +9.3 ps), and ``u_slice_2.sum[68]`` to ``drain_data[324]`` at FF (+8.0 ps).
+- At the AXI inputs, the worst setup is ``s_axis_tuser[17]`` into ``u_ingress.entries[22]`` at SS (+68.0 ps), so the NIC top may take up to 68 ps more than its 360 ps budget there, and no more. The worst AXI input hold is ``s_axis_tuser[18]`` into ``u_ingress.entries[35]`` at FF (+12.8 ps), and ``ring_in_data[31]`` into ``ring_out_data[31]`` follows at +11.4 ps.
+- ``m_axis_tready`` keeps +52.8 ps of setup at SS beyond its budget and +19.4 ps of hold at FF.
+- At the outputs, the worst setup is ``m_axis_tvalid`` at SS (+53.4 ps), from the core reset synchronizer, and the worst hold is ``m_axis_tdata[102]`` at FF (+44.6 ps).
 - The port margins moved with the new layout, and the move was not traced port by port. Every margin stays positive at every corner.
 
-The margins hold for the stated driver and load only. Flat timing of a block inside its top has read hold 4 to 6 ps worse than the block alone (sign-off's closing notes), so the block keeps at least +6 ps of hold inside it at every corner in both modes: +8.9, +9.5 and +8.0 ps at SS, TT and FF in run R11 (release 1.3), +9.2, +10.4 and +8.0 ps in run R10 (release 1.2). No flat timing of the block inside the NIC top was run here, so that allowance is the notes' figure, not a measurement of this top.
+The margins hold for the stated driver and load only. Flat timing of a block inside its top has read hold 4 to 6 ps worse than the block alone (sign-off's closing notes), so the block keeps at least +6 ps of hold inside it at every corner in both modes: +11.1, +9.3 and +8.0 ps at SS, TT and FF in run R12 (release 1.4), +8.9, +9.5 and +8.0 ps in run R11 (release 1.3). No flat timing of the block inside the NIC top was run here, so that allowance is the notes' figure, not a measurement of this top.
 
 IR drop
 ~~~~~~~
 
-Run R11 read 1.79% on the worse rail (11.3 mV) against the block's limit of 2% (run R10: 1.60% on VDD and 1.79% on VSS; runs R06 and R07: 1.53% and 1.69%), from the feed points of `Power and IR drop`_ held at the supply (estimates, because each SRAM is taken at the assumed 3 mW). The drop in the chip's own M8 and M9 grid adds to this at the NIC top, so the top's grid budget must leave room for up to 2% inside the block.
+Run R12 read 1.67% on the worse rail (10.5 mV) against the block's limit of 2% (run R11: 1.79%; run R10: 1.60% on VDD and 1.79% on VSS; runs R06 and R07: 1.53% and 1.69%), from the feed points of `Power and IR drop`_ held at the supply (estimates, because each SRAM is taken at the assumed 3 mW). The drop in the chip's own M8 and M9 grid adds to this at the NIC top, so the top's grid budget must leave room for up to 2% inside the block.
 
 Scan
 ~~~~

@@ -1,6 +1,103 @@
 Rosefish-CRE releases
 =====================
 
+Release 1.4
+-----------
+
+Release 1.4 repairs one fault of release 1.3 in the RTL and lays the block out again once: run R12 (runs/r12_release_1_4.rst), ``make release`` at 46ecbc9 in a fresh clone with an empty build folder, with the stages built at f03cc2d, after ``make record`` had written the run's figures to runs/signoff.csv. The outline, the macro placement, the pins, the port budgets and the function stated in :doc:`interface` are those of release 1.3, apart from the stall rule below. The RTL is frozen again at 4ae98d3. Sign-off ended::
+
+   SIGNOFF FAIL rosefish_cre (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels
+
+The project's own scripts passed beside it (scan shift through all nine chains with 0 mismatches, the view check with 13,749 of 13,749 scan stages and 113 of 113 clock gates on ``clk`` timing ``SE`` at each corner, its fault cases, the reset check, the SLVT share) except the tree check, so ``make release`` exited 2. ``faults`` passed 9 of 9 and ``record`` 17 of 17.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Fragment junctions. A held update tried again at the next edge. Where two grants in a row fell on one bank, as when a fragment begins with the high half of the pair whose low half ended the fragment before it, every later update met the write of the update three edges before it on its own bank, and the stream ran at one beat every other cycle. A held update now waits one more cycle when the operation granted at the edge before its hold writes the other bank (:doc:`interface`, Store and pipeline). Such a fragment loses two edges once and then streams one beat per cycle, and a vector sent in back-to-back fragments of 63 elements runs at 0.970 beats per cycle instead of 0.667. The figures of release 1.3 for sweeps, drains and write-back are unchanged.
+- The bench predicts the amended rule and has two more tests, ``junction`` (every acceptance edge at the junction, then B from 16 other pairs and behind peer halves) and ``fragments`` (the 63-element vector), in the list run ``ring_reset_copy,drain_rate,junction,fragments``.
+- Clock tree. On the new placement the builder left three upper-level buffers 60 to 100 um from the leaf buffers that they drive, and the balancing target came out 24 ps above release 1.3's (395.1 against 371.2 ps), with one register that the pass could not raise. The tree step now moves such a buffer to the centre of its loads, and the balancing pass gives an early node's own sinks a delay buffer of their own.
+- Routed repair. The trim's setup guard no longer counts a register's clock pin on the capture side, and the hold stage first swaps the LVT data cells of paths that the trim left under 10 ps of setup to SLVT.
+
+Targets of 1.4
+~~~~~~~~~~~~~~
+
+Every figure is from run R12. Figures that rest on the SRAM's typical-only model are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - R11 (1.3)
+     - R12 (1.4)
+   * - Fragment beginning on the pair where the one before ended
+     - one beat per cycle after a small fixed loss
+     - one beat every other cycle
+     - two edges lost once (bench ``junction``)
+   * - 1,024 elements twice in 63-element fragments
+     - the same
+     - 0.667 beats per cycle
+     - 0.970 (bench ``fragments``)
+   * - Sequential-fragment throughput and write-back
+     - 1 beat per cycle, at most 7 cycles
+     - 1.0, 5 cycles
+     - 1.0, 5 cycles (``workload``)
+   * - Setup at SS (``func``)
+     - at least +8.5 ps
+     - +9.8 ps
+     - +11.3 ps
+   * - Hold at SS / TT / FF, both modes
+     - at least +6 ps
+     - +8.9 / +9.5 / +8.0 ps
+     - +11.1 / +9.3 / +8.0 ps
+   * - Clock slew at register pins, TT
+     - 60 ps
+     - met
+     - 64.4 ps, nine pins (missed)
+   * - ``clk`` spread, mid arrivals, SS / TT / FF
+     - 43.5 / 40.4 / 38.9 ps
+     - 41.2 / 26.2 / 33.3 ps
+     - 72.4 / 69.7 / 73.7 ps (missed)
+   * - ``clk`` spread, late arrivals, SS / TT / FF
+     - 46.1 / 43.2 / 41.8 ps
+     - 47.4 / 28.5 / 35.6 ps
+     - 79.2 / 76.1 / 79.9 ps (missed)
+   * - Mean ``clk`` insertion delay, SS / TT / FF
+     - at most release 1.1's, 338.4 / 257.9 / 213.7 ps
+     - 338.6 / 264.8 / 226.5 ps
+     - 331.7 / 258.4 / 220.2 ps (TT and FF missed)
+   * - Port registers near the mean clock arrival
+     - 45.45 ps
+     - 21.8 ps
+     - 10.8 ps
+   * - Static IR drop, worse rail
+     - 2%
+     - 1.79% (estimate)
+     - 1.67% (estimate)
+   * - Standard cells as routed
+     - at most 100,000
+     - 79,556
+     - 78,784
+   * - Power on ``workload`` at SS, of it clock
+     - reported
+     - 74.70 mW, 8.20 mW (estimate)
+     - 74.92 mW, 8.39 mW (estimate)
+
+Open in 1.4
+~~~~~~~~~~~
+
+- signoff/pending holds ``rosefish_cre:clocks:slew`` in both modes: nine flag registers' clock slew at TT is up to 64.4 ps against 60 ps, because the leaf buffer of their gated group stands about 60 um from them (group 5; group 13 was not traced). Moving or adding a buffer needs a routing ECO, which this release does not have.
+- signoff/pending holds ``clock_tree``: the spread of ``clk`` arrivals is 64 to 80 ps against 36 to 46 ps at every corner, from a tail of late registers in a few gated subtrees that the routed trim did not correct, and the mean insertion delay lies above release 1.1's at TT and FF. The NIC top must balance its tree to the insertion delays of :doc:`integration`, which moved from release 1.3's.
+- The gaps of 1.3 that the repair does not touch stay: the packed ingress and ring pins, and a change after routing that adds cells costs a full detailed route.
+
+Not checked in 1.4
+~~~~~~~~~~~~~~~~~~
+
+- SRAM timing, power and IR rest on the kit's typical-only SRAM model (with a 10% timing derate) and an assumed 3 mW per SRAM. Those figures are estimates.
+- Sign-off's DRC deck ran on the windows that it samples. The other windows were not checked. The kit has no antenna rules.
+- No timing run of the NIC top with the views, and no flat timing of the block inside the top, was made.
+- The junction losses behind operations other than FP64 beats and one element's peer halves (after a sweep, a drain or a clear) were not measured.
+
 Release 1.3
 -----------
 

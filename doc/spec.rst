@@ -288,7 +288,7 @@ Utilization (cells and macros over the L) starts at 53% and fixes the outline. T
     H = sqrt(35,350 / 1.23) = 169.5 um,  W = 254.3 um
     notch = 101.7 um x 76.3 um,  bottom strip = 0.55 H = 93.2 um
 
-The plan first estimated about 50,000 instances. The first synthesis with ``LANES`` = 4 gave 61,734 instances (run R01), and the RTL of release 1.3 gives 70,088 standard cells (run R11). The estimate left out registers that the function needs: the egress FIFO (2,432 flip-flops), the normalizer pipelines (1,307) and the slices' six 128-bit registers (3,072), with the muxes and adders around them. The RTL changes up to the freeze account for the rest of the growth. The function stays as it is, and the plan is about 70,000 cells, against the limits' ceiling of 100,000.
+The plan first estimated about 50,000 instances. The first synthesis with ``LANES`` = 4 gave 61,734 instances (run R01), and the RTL of release 1.4 gives 69,796 standard cells (run R12). The estimate left out registers that the function needs: the egress FIFO (2,432 flip-flops), the normalizer pipelines (1,307) and the slices' six 128-bit registers (3,072), with the muxes and adders around them. The RTL changes up to the freeze account for the rest of the growth. The function stays as it is, and the plan is about 70,000 cells, against the limits' ceiling of 100,000.
 
 These outline figures were the pre-synthesis estimate. The RTL frozen for release 1.0 synthesized to 13,744 flip-flops and 10,285 um^2 of cells at scan-flop area (run R04), so the outline at RTL freeze is::
 
@@ -296,7 +296,7 @@ These outline figures were the pre-synthesis estimate. The RTL frozen for releas
     H = sqrt(40,605 / 1.23) = 181.69 um, snapped to the row grid at 181.98 um,  W = 273.02 um
     notch from x = 163.73 um and y = 99.90 um,  bottom strip = 99.90 um
 
-The L utilization at the floorplan is then 52.9% (52.88% in run R11, whose RTL has four more flip-flops), and the bottom strip holds the 84 um macros with 15.9 um to spare. The outline was frozen at these figures with the RTL, because the NIC top reserves the die, the notch and the pins. flow/floorplan.tcl sets them as fixed numbers and prints the L utilization that the current netlist gives at the frozen outline, so an ECO or a tool update moves the utilization and never the outline.
+The L utilization at the floorplan is then 52.9% (52.82% in run R12, whose RTL has five more flip-flops), and the bottom strip holds the 84 um macros with 15.9 um to spare. The outline was frozen at these figures with the RTL, because the NIC top reserves the die, the notch and the pins. flow/floorplan.tcl sets them as fixed numbers and prints the L utilization that the current netlist gives at the frozen outline, so an ECO or a tool update moves the utilization and never the outline.
 
 .. list-table::
    :header-rows: 1
@@ -493,9 +493,9 @@ Timing around the tree
 Routed trim
 ~~~~~~~~~~~
 
-After routing and extraction, a trim stage (flow/clock_trim.tcl) times the tree on the extracted parasitics at SS and FF and corrects whole subtrees, because routing moves a gated subtree as a whole (run R08). It walks from the root and, at the highest node whose whole subtree lies outside a window of ±6 ps around the target, swaps the subtree's root cell, a tree buffer or a clock gate, for another flavour of the same outline and pins: faster when late (RVT to LVT, LVT to SLVT), slower when early (SLVT to LVT, LVT to RVT). Rounds go on down the tree, at most six. Each corner is judged alone: a subtree counts as late when it is late at one corner and not early at the other, and early the other way round, so a swap never corrects one corner by spoiling the other. The target lies 10 ps of the metric (about 6 ps at FF) under the mean arrival, so the trim lowers the mean insertion delay as well. A faster clock takes setup from the paths into a group and a slower one from the paths out of it, so a swap is made only where the paths on that side keep 15 ps of setup slack. No wire moves, so nothing is routed again.
+After routing and extraction, a trim stage (flow/clock_trim.tcl) times the tree on the extracted parasitics at SS and FF and corrects whole subtrees, because routing moves a gated subtree as a whole (run R08). It walks from the root and, at the highest node whose whole subtree lies outside a window of ±6 ps around the target, swaps the subtree's root cell, a tree buffer or a clock gate, for another flavour of the same outline and pins: faster when late (RVT to LVT, LVT to SLVT), slower when early (SLVT to LVT, LVT to RVT). Rounds go on down the tree, at most six. Each corner is judged alone: a subtree counts as late when it is late at one corner and not early at the other, and early the other way round, so a swap never corrects one corner by spoiling the other. The target lies 10 ps of the metric (about 6 ps at FF) under the mean arrival, so the trim lowers the mean insertion delay as well. A faster clock takes setup from the paths into a group and a slower one from the paths out of it, so a swap is made only where the paths on that side keep 15 ps of setup slack. A register's clock pin carries the slack of the paths out of it, so it counts on the slower side only. No wire moves, so nothing is routed again.
 
-The routed setup repair (flow/eco.tcl) runs before the trim, on the same extracted parasitics, and swaps the data-path cells of every path under a margin of 10 ps at SS to their SLVT flavour (undoing a swap that makes a hold path fail), so that the trim and the hold stage that follow start with room.
+The routed setup repair (flow/eco.tcl) runs before the trim, on the same extracted parasitics, and swaps the data-path cells of every path under a margin of 10 ps at SS to their SLVT flavour (undoing a swap that makes a hold path fail), so that the trim and the hold stage that follow start with room. The trim still moves clocks after it, so the hold stage first swaps the LVT data cells of every path then under 10 ps to SLVT, and only then repairs hold.
 
 In run R09 the trim made 812 swaps and narrowed the routed spread (mid arrivals) from 54.7, 45.2 and 46.0 ps to 37.0, 30.2 and 34.9 ps at SS, TT and FF, with mean arrivals of 320.6, 250.0 and 213.1 ps (runs/r09_clock_tree.rst).
 

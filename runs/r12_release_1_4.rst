@@ -101,3 +101,46 @@ The routed repair left ``read_address[3]`` into ``u_flags.read_flags[7]`` at -9.
    HOLD SS setup 11.256 hold 11.114
    HOLD TT setup 166.742 hold 9.350
    HOLD FF setup 229.852 hold 8.010
+
+Verdict
+-------
+
+``make record`` on the build wrote runs/signoff.csv (46ecbc9) and ended ``SIGNOFF FAIL rosefish_cre (not signed off): 28 passed; failed: clocks``. ``make release`` at that commit, with every stage up to date, ended::
+
+   SIGNOFF FAIL rosefish_cre (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels
+
+with ``faults`` 9 of 9 and ``record`` 17 of 17. ``clocks`` failed on one item in each mode::
+
+   fail slew/func/TT: 64.429 ps (at most 60), u_flags.gen_group[5].gen_word[2].flags_a[7]$_DFFE_PP_/CLK; 9 of 13749 pins over
+
+The nine pins are ``flags_a[7]`` of words 0 to 3 of ``u_flags.gen_group[5]`` and of words 0 to 4 of ``gen_group[13]``. Group 5's leaf buffer (``clkbuf_3_7__f_u_flags.gen_group[5].bank_a_clk``, a ``BUFx12f`` in SLVT) stands at (56.2, 148.5) um and its four registers at about (100, 167) um, so the wire sets the slew. The flow's own timing on its extraction read no clock pin above 55 ps at TT, so neither the trim nor the hold stage saw it.
+
+The own scripts beside it passed (scan shift through all nine chains with 0 mismatches, the view check with 13,749 of 13,749 scan stages and 113 of 113 gates on ``clk`` timing ``SE`` at each corner and its five fault cases, the reset check, the SLVT share at 27.7%) except the tree check, which fails eleven of its twelve items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` arrivals, SS / TT / FF
+     - Limit
+     - R11 (1.3)
+     - R12 (1.4)
+   * - spread, mid
+     - 43.5 / 40.4 / 38.9 ps
+     - 41.2 / 26.2 / 33.3 ps
+     - 72.4 / 69.7 / 73.7 ps
+   * - spread, late
+     - 46.1 / 43.2 / 41.8 ps
+     - 47.4 / 28.5 / 35.6 ps
+     - 79.2 / 76.1 / 79.9 ps
+   * - spread, early
+     - 40.8 / 37.5 / 36.0 ps
+     - 35.9 / 25.8 / 31.5 ps
+     - 67.9 / 63.6 / 67.5 ps
+   * - mean insertion delay
+     - 338.4 / 257.9 / 213.7 ps
+     - 338.6 / 264.8 / 226.5 ps
+     - 331.7 / 258.4 / 220.2 ps
+
+The mean fell by 6.9, 6.4 and 6.3 ps against R11. The spread comes from a tail: the 99th percentile of late arrivals at SS is 376.0 ps against a maximum of 418.8 ps, and 892 of 13,279 registers lie above 365 ps, in the gated subtrees of ``u_egress.u_normalize_1`` (up to 418.8 ps), of several flag-store ``bank_b`` gates, and in six leaf groups of the register tree. The global-route estimate already showed the tail (mid spread 61.4, 61.5 and 84.5 ps), while the balancing on the placement estimate had ended with its group means within 366.9 to 391.9 ps. The trim's latest group stayed at 433.6 ps of its metric through all six rounds; why it made no swap there was not traced.
+
+Both misses stand in signoff/pending. Not checked: the junction losses behind a sweep, a drain or a clear; flat timing inside the NIC top.

@@ -376,3 +376,23 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
      - 79,556
      - 11,593 um2
      - :doc:`r11_release_1_3`
+   * - R12
+     - first tree of the arbiter repair: release 1.3's flow, stopped in detailed routing (balancing target 395.1 ps)
+     - +5.2 ps (global route)
+     - 0
+     - +10.0 ps
+     -
+     -
+     - 79,344
+     - 11,573 um2
+     - :doc:`r12_release_1_4`
+   * - R12
+     - release run of 1.4: leaf drivers moved, own sinks split, trim guard and setup swaps, final, views, sign-off
+     - +11.3 ps
+     - 0
+     - +8.0 ps
+     -
+     - 0
+     - 78,784
+     - 11,536 um2
+     - :doc:`r12_release_1_4`
