@@ -86,7 +86,7 @@ Every figure is from run R12. Figures that rest on the SRAM's typical-only model
 Open in 1.4
 ~~~~~~~~~~~
 
-- signoff/pending holds ``rosefish_cre:clocks:slew`` in both modes: nine flag registers' clock slew at TT is up to 64.4 ps against 60 ps, because the leaf buffer of their gated group stands about 60 um from them (group 5; group 13 was not traced). Moving or adding a buffer needs a routing ECO, which this release does not have.
+- signoff/pending holds ``rosefish_cre:clocks:slew`` in both modes: nine flag registers' clock slew at TT is up to 64.4 ps against 60 ps, because the leaf buffer of their gated group stands about 60 um from them (group 5; group 13 was not traced). A routing ECO that moves the leaf buffers (flow/clock_eco.tcl, outside the build) was tried and stopped with the detailed router not converging, so this release does not have it.
 - signoff/pending holds ``clock_tree``: the spread of ``clk`` arrivals is 64 to 80 ps against 36 to 46 ps at every corner, from a tail of late registers in a few gated subtrees that the routed trim did not correct, and the mean insertion delay lies above release 1.1's at TT and FF. The NIC top must balance its tree to the insertion delays of :doc:`integration`, which moved from release 1.3's.
 - The gaps of 1.3 that the repair does not touch stay: the packed ingress and ring pins, and a change after routing that adds cells costs a full detailed route.
 

@@ -143,4 +143,13 @@ The own scripts beside it passed (scan shift through all nine chains with 0 mism
 
 The mean fell by 6.9, 6.4 and 6.3 ps against R11. The spread comes from a tail: the 99th percentile of late arrivals at SS is 376.0 ps against a maximum of 418.8 ps, and 892 of 13,279 registers lie above 365 ps, in the gated subtrees of ``u_egress.u_normalize_1`` (up to 418.8 ps), of several flag-store ``bank_b`` gates, and in six leaf groups of the register tree. The global-route estimate already showed the tail (mid spread 61.4, 61.5 and 84.5 ps), while the balancing on the placement estimate had ended with its group means within 366.9 to 391.9 ps. The trim's latest group stayed at 433.6 ps of its metric through all six rounds; why it made no swap there was not traced.
 
+ECO trial
+---------
+
+flow/clock_eco.tcl moves every clock leaf buffer that stands more than 55 um from the centre of its registers there, with the builder's dummy loads on its net, destroys the wires of its nets and routes them again (``global_route`` incremental, then ``detailed_route``). On R12's 5_hold.odb it moved the two buffers of groups 5 and 13 (62.9 and 62.2 um) and routed four nets again::
+
+   CLOCK ECO 2 leaf buffers moved, 4 nets routed again
+
+The detailed router then reported 1,000 violations after its first iteration (13 minutes) and 971 after its second (14 minutes), and it was stopped, since it could not finish with a release run inside the session. Whether the router would converge, and what the move does to the slew and to hold, is not known. The script stays in the tree outside the Makefile and CI, and runs on the build of f03cc2d with ``openroad -no_init -exit flow/clock_eco.tcl`` and the stage variables of the Makefile.
+
 Both misses stand in signoff/pending. Not checked: the junction losses behind a sweep, a drain or a clear; flat timing inside the NIC top.

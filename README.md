@@ -14,7 +14,7 @@ This is **release 1.4** of `rosefish_cre`, laid out by run R12 ([runs/r12_releas
 
 The project's own scripts passed beside it (scan shift through all nine chains with 0 mismatches, the view check with 13,749 of 13,749 scan stages and 113 of 113 clock gates on `clk` timing `SE` at each corner, its fault cases, the reset check, the SLVT share) except the tree check, so `make release` exited 2. `faults` passed 9 of 9 and `record` 17 of 17.
 
-**Not signed off.** Sign-off's `clocks` check fails on the clock slew of nine flag registers at TT (64.4 ps against 60 ps), and the project's tree check (`make check-tree`) misses eleven of its twelve items. Both stand in [signoff/pending](signoff/pending) with their figures and causes. The layout is a new run, not an ECO. Release 1.3 is commit c80459c (run R11), release 1.2 commit c1ba292 (run R10), release 1.1 commit 3abf77c (tag `v1.1`, run R07), release 1.0 commit bf3c5d9 (tag `v1.0`, run R06).
+**Not signed off.** Sign-off's `clocks` check fails on the clock slew of nine flag registers at TT (64.4 ps against 60 ps), and the project's tree check (`make check-tree`) misses eleven of its twelve items. Both stand in [signoff/pending](signoff/pending) with their figures and causes. The layout is a new run, not an ECO. A routing ECO for the slew, flow/clock_eco.tcl, stays outside the build: it was tried on R12's database at commit f03cc2d's build and stopped with the router not converging (runs/r12_release_1_4.rst). Release 1.3 is commit c80459c (run R11), release 1.2 commit c1ba292 (run R10), release 1.1 commit 3abf77c (tag `v1.1`, run R07), release 1.0 commit bf3c5d9 (tag `v1.0`, run R06).
 
 | Target | Limit | Measured (R12) | Release 1.3 (R11) |
 |---|---|---|---|
